@@ -1,0 +1,795 @@
+Specification
+=============
+
+``trellis_optimizer`` chooses the quantized level of every coefficient of a
+VP8 4x4 block by a rate-distortion trellis search. Groups of four blocks of
+one plane type arrive from the quantizer on the north edge. Four lanes search
+the four blocks in lockstep, in reverse scan order over three context states,
+and the chosen levels, each block's end-of-block position and its RD cost
+leave south to the token packer. Token probabilities arrive once a frame over
+a register ring that crosses the block from west to east, and a builder turns
+them into a table of token costs. The block runs at 900 MHz in the ASAP7 PDK
+and is placed four times side by side. The ports, the stream and ring
+formats, the commands and the behaviour at reset are in the interface note.
+
+Function
+--------
+
+A well-formed group gives one result of four blocks. Lane k searches block k
+with the group's quantizer parameters and multiplier, the block's own
+first-token context and the token costs of the group's plane type. A group
+takes 18 cycles of the lanes, so the block accepts one group every 18 cycles,
+and every result leaves 49 cycles after the last beat of its group (the
+interface note, section Timing of a result). Results leave in arrival order.
+
+The arithmetic below is exact. The reference model, the RTL and the
+testbench compute the same integers, and no step depends on the order of
+evaluation.
+
+Arithmetic
+----------
+
+Per-position values
+~~~~~~~~~~~~~~~~~~~
+
+Let p be the plane type and f the first searched position, 1 for p = 0 and 0
+otherwise. Positions f to 15 are searched. For p = 0 the coefficient at
+position 0 is ignored and its level is 0.
+
+At position 0 the quantizer values are ``dc_step``, ``dc_recip`` and
+``dc_round``, and at positions 1 to 15 they are ``ac_step``, ``ac_recip`` and
+``ac_round``. We write them q, recip and round. The multiplier m is ``mult``.
+For a coefficient x the lane computes the following. All values are
+unsigned unless marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Value
+     - Definition
+     - Range
+   * - a
+     - ``|x|``
+     - 0 to 32768, 16 bits
+   * - L
+     - ``min(2047, ((a + round) * recip) >> 16)``
+     - 11 bits, the product needs 33
+   * - e(c)
+     - ``a - c * q``, signed
+     - 23 bits signed
+   * - d(c)
+     - ``min(2^24 - 1, (e*e*m + 2^15) >> 16)``
+     - 24 bits
+   * - R(c, s, i)
+     - ``tok(token(c), s, band(i)) + (c != 0 ? 256 : 0) + extra(c)``
+     - at most 16,367, 14 bits
+   * - step(c, s, i)
+     - ``min(2^24 - 1, R(c, s, i) + d(c))``
+     - 24 bits
+   * - Z(i)
+     - sum of d(0) over positions i to 15
+     - 29 bits, never saturated
+   * - J(i, s)
+     - path metric, below
+     - 29 bits, never saturated
+
+The product ``e*e*m`` can need 60 bits, but only the saturated d is used.
+Whenever ``|e| >= 2^20`` and m is not 0, d saturates, so a lane can clamp e
+there and keep a 40-bit square. The path metrics stay exact in 29 bits
+because a path of 16 steps is at most ``16 * (2^24 - 1)`` and the
+end-of-block option adds at most 8191 to that.
+
+Candidates
+~~~~~~~~~~
+
+The candidates at a position are L and L - 1 when L is 1 or more, and 0 when
+L is 2 or less:
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - Candidates
+   * - 0
+     - 0
+   * - 1
+     - 0, 1
+   * - 2
+     - 0, 1, 2
+   * - 3 or more
+     - L - 1, L
+
+Tokens, bands and contexts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level c
+     - Token
+     - Index in the rate row
+     - Extra bits base
+     - Extra-bit probabilities, MSB first
+   * - (end of block)
+     - EOB
+     - 0
+     -
+     -
+   * - 0
+     - ZERO
+     - 1
+     -
+     -
+   * - 1
+     - ONE
+     - 2
+     -
+     -
+   * - 2
+     - TWO
+     - 3
+     -
+     -
+   * - 3
+     - THREE
+     - 4
+     -
+     -
+   * - 4
+     - FOUR
+     - 5
+     -
+     -
+   * - 5 to 6
+     - CAT1
+     - 6
+     - 5
+     - 159
+   * - 7 to 10
+     - CAT2
+     - 7
+     - 7
+     - 165, 145
+   * - 11 to 18
+     - CAT3
+     - 8
+     - 11
+     - 173, 148, 140
+   * - 19 to 34
+     - CAT4
+     - 9
+     - 19
+     - 176, 155, 140, 135
+   * - 35 to 66
+     - CAT5
+     - 10
+     - 35
+     - 180, 157, 141, 134, 130
+   * - 67 to 2047
+     - CAT6
+     - 11
+     - 67
+     - 254, 254, 243, 230, 196, 177, 153, 140, 133, 130, 129
+
+The context for the next position is the class of the level just chosen: 0
+for c = 0, 1 for c = 1 and 2 for c of 2 or more. The band of scan positions 0
+to 15 is 0, 1, 2, 3, 6, 4, 5, 6, 6, 6, 6, 6, 6, 6, 6, 7. The first band of a
+plane is band(f), which is band 1 for p = 0 and band 0 otherwise, and only
+position f has it.
+
+Branch and token costs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The cost of a branch is taken from a 255-entry table,
+``C[P] = floor(0.5 - 256 * log2(P / 256))`` for P = 1 to 255, so C[1] = 2048,
+C[128] = 256 and C[255] = 1. A probability of 0 is taken as 1. At a node of
+probability P a 0 branch costs C[P] and a 1 branch costs C[256 - P].
+
+The token tree is VP8's. Node n uses probability n of the plane, band and
+context (``prob[p][b][s][n]``, n = 0 to 10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Branch 0
+     - Branch 1
+   * - 0
+     - EOB
+     - node 1
+   * - 1
+     - ZERO
+     - node 2
+   * - 2
+     - ONE
+     - node 3
+   * - 3
+     - node 4
+     - node 6
+   * - 4
+     - TWO
+     - node 5
+   * - 5
+     - THREE
+     - FOUR
+   * - 6
+     - node 7
+     - node 8
+   * - 7
+     - CAT1
+     - CAT2
+   * - 8
+     - node 9
+     - node 10
+   * - 9
+     - CAT3
+     - CAT4
+   * - 10
+     - CAT5
+     - CAT6
+
+``tok(t, s, b)`` is the sum of the branch costs on the path of token t from
+node 0, saturated at 8191 (13 bits). A path has up to seven branches, so the
+sum can reach 14,336 before saturation. Context 0 at any band other than the
+plane's first band can only follow a ZERO token, and VP8 codes no end of
+block there. Its paths therefore start at node 1, and its EOB field is 0 and
+never read.
+
+``extra(c)`` codes ``v = c - base`` MSB first with the probabilities of the
+token's row above, each 0 bit costing C[P] and each 1 bit C[256 - P]. It is 0
+for tokens without extra bits and at most 7,920 (CAT6).
+
+Search
+~~~~~~
+
+The search runs from position 15 down to f over the states s = 0, 1, 2,
+starting from ``J(16, s) = 0``. At position i, J(i, s) is the least of these
+options, taken in this order:
+
+#. end of block, ``tok(EOB, s, band(i)) + Z(i)``, when it is allowed
+#. each candidate c in increasing order, ``J(i + 1, class(c)) + step(c, s, i)``
+
+A later option replaces the best only when it is strictly smaller, so ties go
+to end of block, then to the smaller magnitude.
+
+End of block at position i is allowed only when both of these hold:
+
+- i = f, or s is not 0
+- every rounded level L from position i to 15 is 2 or less.
+
+The second rule exists because end of block sets those positions to 0, and 0
+is not a candidate where L is 3 or more.
+
+Every state carries the end-of-block position of its best path (its track).
+The end-of-block option at i gives track i, a candidate c gives the track of
+J(i + 1, class(c)), and J(16, s) has track 16.
+
+Result
+~~~~~~
+
+Let s0 be the block's first-token context, with 3 taken as 2. The result is
+``cost = min(2^24 - 1, J(f, s0))`` and ``eob`` = the track of J(f, s0), from
+0 to 16 and at least 1 for p = 0. The levels follow the best path forward
+from state s0 at position f. At each position i below eob the chosen
+candidate c gives the level c, negative when x is negative, and the next
+state is class(c). Positions at or after eob give 0, and position 0 of plane
+type 0 gives 0.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Instance (module)
+     - Function
+     - Memory
+   * - ``u_stream_input`` (``stream_input``)
+     - port registers, beat count, framing errors, group buffer writes
+     -
+   * - ``u_group_buffer`` (``group_buffer``)
+     - three slots of 18 rows, header rows then coefficients
+     - ``fakeregfile_64x64`` through ``ram_1r1w_64x64``
+   * - ``u_sequencer`` (``sequencer``)
+     - fixed schedule from each group's last beat, table halves, commands,
+       port grants for the macros
+     -
+   * - ``gen_lane[k].u_lane`` (``lane``)
+     - quantize, distortion, rate selection, step costs, ACS over three
+       states with the end-of-block track, zero suffix
+     -
+   * - ``u_rate_row`` (``rate_row``)
+     - 468-bit register at the rate tables' pins, broadcast to the lanes
+     -
+   * - ``u_rate_table`` (``rate_table``)
+     - 64 rows of 468 bits, two halves of 4 planes by 8 bands
+     - two ``fakeram7_64x256`` through ``ram_1rw_64x256``
+   * - ``u_rate_builder`` (``rate_builder``)
+     - reads probabilities, sums branch costs, writes rows of the
+       next-frame half
+     -
+   * - ``u_probability_store`` (``probability_store``)
+     - 192 used rows of 64 bits
+     - ``fakeram_256x64`` through ``ram_1rw_256x64``
+   * - ``u_survivor_store`` (``survivor_store``)
+     - ping-pong by pass parity, 16 rows a pass, 16 bits a lane
+     - two ``fakeram7_128x64`` through ``ram_1rw_128x64``
+   * - ``u_traceback[k]`` (``traceback``)
+     - forward walk from s0, signed levels, zeros from eob on
+     -
+   * - ``u_stream_output`` (``stream_output``)
+     - header and level beats, port registers
+     -
+   * - ``u_ring_node`` (``ring_node``)
+     - ring registers at the pins, hop count, status replies, pending bits
+     -
+   * - ``u_ring_bridge`` (``ring_bridge``)
+     - ring-to-core FIFO, staging register, status to the ring side
+     -
+
+Each macro is instantiated as ``u_macro`` inside its wrapper. The rate row
+holds the 13-bit cost of token t in context s at bits
+``[(12*s + t)*13 +: 13]``, 12 tokens by 3 contexts. It is addressed by
+``{half, plane, band}``. The first rate macro holds bits [255:0] and the
+second bits [467:256], with its upper 44 bits written as zero.
+
+Survivor record
+~~~~~~~~~~~~~~~
+
+Each lane writes one 16-bit record a position, holding for every state the
+best candidate other than end of block. The four lanes fill one 64-bit row.
+End of block needs no bit because the track gives its position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Format
+     - Bits
+     - Content
+   * - 0 (L of 2 or less)
+     - [15] = 0, [14] sign, [13:6] zero, [2s+1:2s]
+     - level c (0, 1 or 2) chosen in state s
+   * - 1 (L of 3 or more)
+     - [15] = 1, [14] sign, [13:3] L, [2:0]
+     - bit s is 1 for L and 0 for L - 1 in state s
+
+The sign bit is 1 when x is negative. The traceback starts in state s0 at
+position f. At each position below eob it decodes the record in the current
+state, outputs the signed level and moves to the class of that level.
+
+Schedule
+~~~~~~~~
+
+Every step is fixed relative to the edge that samples the group's last beat,
+which we call edge 0. All four lanes run the same schedule, and plane type 0
+keeps it even though it searches one position fewer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edges
+   * - last beat in the port register
+     - 0
+   * - last beat written to the group buffer
+     - 1
+   * - header rows read
+     - 1, 2
+   * - coefficient rows read, position 15 down to 0
+     - 3 to 18
+   * - rate rows read, position 15 down to 0
+     - 8 to 23
+   * - candidate, distortion and rate pipeline, 10 stages
+     - 4 to 13 for position 15
+   * - ACS, position 15 down to 0
+     - 14 to 29
+   * - survivor records written
+     - 15 to 30
+   * - result header beats in ``tp_*``
+     - 31, 32
+   * - traceback reads, position 0 up to 15
+     - 31 to 46
+   * - level beats in ``tp_*``
+     - 33 to 48
+   * - packer samples the last beat
+     - 49
+
+The rate row of a position reaches the lanes ``trellis_pkg::RATE_ROW_DELAY``
+(6) cycles after its coefficient. The latency budget follows from the table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - header reads
+     - 2
+   * - first coefficient read
+     - 1
+   * - lane pipeline (planned 10, at most 14)
+     - 10
+   * - ACS
+     - 16
+   * - survivor write and first traceback read
+     - 2
+   * - output beats
+     - 18
+   * - total
+     - 49
+
+The limit is 53, so the lane pipeline may grow to 14 stages before the
+latency is missed.
+
+Lane count
+~~~~~~~~~~
+
+``LANES`` is fixed at 4. With two or three lanes a group needs two passes,
+which costs both the latency and the throughput:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Group interval
+     - Latency
+     - Four instances
+   * - 4
+     - 18 cycles
+     - 49 cycles
+     - 200 M groups/s
+   * - 3 or 2
+     - 36 cycles
+     - 67 cycles
+     - 100 M groups/s
+
+The encoder needs 155.5 M groups/s for sixteen modes at 4K60 (1.94 M
+macroblocks a second, with four Y groups and one Y2 group for each mode), and the latency limit is 53, so
+only four lanes serve. At four lanes 22% of the array is spare. Area is
+therefore recovered inside the lane and never by a lower lane count.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Rows used
+     - Port use in 18 cycles at full rate
+   * - group buffer
+     - 54 of 64
+     - 18 writes and 18 reads
+   * - rate tables
+     - 64 rows, 468 of 512 bits
+     - 16 lane reads, 2 builder writes
+   * - probability store
+     - 192 of 256
+     - bridge writes first, builder reads in the other cycles
+   * - survivor store
+     - 16 of 128 in each macro
+     - 16 writes then 16 reads, alternate macros
+
+Group buffer
+~~~~~~~~~~~~
+
+Each input beat is written in the cycle after it is sampled, into the slot
+that its group opened at beat 0. A dropped group's slot is reused by the next
+group. The read port serves 18 reads from edge 1 to edge 18 of each group,
+and because a new last beat can come no sooner than edge 18, the reads of
+consecutive groups never overlap. A read of the row being written returns the
+old contents, and the schedule never reads a row in the cycle it is written.
+
+Rate tables
+~~~~~~~~~~~
+
+The two single-port macros are read together at edges 8 to 23 of every group.
+At full rate that leaves two free cycles in every 18, and the sequencer grants
+the builder's writes in those cycles, or in any cycle when no group is in
+flight. A write covers both macros at one address.
+
+Probability store
+~~~~~~~~~~~~~~~~~
+
+The single-port store takes a write from the bridge whenever piece 3 of a row
+arrives, and those writes have priority over the builder's reads. A write
+comes at most once every four ring cycles (about 18 core cycles), so the
+builder always gets most of the port, and the bridge FIFO never backs up
+behind the store.
+
+Survivor store
+~~~~~~~~~~~~~~
+
+A pass writes 16 records at edges 15 to 30 and reads them at edges 31 to 46,
+holding one macro for 32 cycles. The next pass starts 18 cycles later, so it
+uses the other macro, chosen by pass parity. Two passes that share a macro
+are 36 cycles apart and never overlap.
+
+Table halves, build and swap
+----------------------------
+
+The rate tables hold a current half and a next-frame half. The sequencer
+keeps the current half and a valid bit for each half. Each group latches the
+current half at its beat 0, and every row it reads comes from that half even
+if a swap happens while it is in flight.
+
+A build writes all 32 rows of the next-frame half. The sequencer clears that
+half's valid bit and pulses ``build_start`` once no group in flight holds the
+half. The builder reads six probability rows for each rate row (three contexts
+by two parts), sums the branch costs and writes the row in a granted cycle.
+When the last row is written it pulses ``build_done``, and the sequencer sets
+the valid bit. While groups stream at full rate the 32 writes take 16 group
+intervals, about 290 cycles (estimate).
+
+A swap waits for a running build to end. It then takes effect at once if no
+group is open, otherwise at the edge that samples the open group's last beat,
+whether that group turns out well formed or not. The swap exchanges the
+halves and their valid bits, and every first beat after it uses the new
+current half. The quantizer marks no frame boundary, so a group boundary is
+the only point at which a swap cannot split a group between two tables.
+
+Commands must never stall the bridge FIFO, because probability writes keep
+arriving behind them. The sequencer therefore holds a waiting build and a
+waiting swap as flags, together with their order, and takes the next FIFO
+entry in the following cycle. A clear acts as soon as it arrives.
+
+After a core reset half 0 is current and both halves are not valid, so a
+build and a swap are needed before any group gives a result. Until then
+every well-formed group is dropped and ``no_table`` is set. The status byte
+shows both valid bits.
+
+Clocks, resets and crossings
+----------------------------
+
+There are two clock trees, ``clk`` and ``ring_clk``, each from its north pin.
+Every unit's register banks are clocked through ``clock_gate``, with
+``scan_en`` as the test enable. Each gate's enable is ORed with its domain's
+synchronized reset, so a gated bank still takes the reset.
+
+Resets
+~~~~~~
+
+Each reset input is passed through a two-flop ``synchronizer`` in each domain
+and inverted, and the result is a synchronous active-high reset. Only control
+registers are reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Domain
+     - Reset
+     - Clears
+   * - ``rst_n``
+     - ``clk``
+     - ``rst``
+     - the core, the bridge's core half
+   * - ``rst_n``
+     - ``ring_clk``
+     - ``core_rst_ring``
+     - the bridge's ring half, the pending bits
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - ``ring_rst``
+     - the ring node, the bridge's ring half, the pending bits
+   * - ``ring_rst_n``
+     - ``clk``
+     - ``ring_rst_core``
+     - the bridge's core half
+
+The minimum length of 25 ns for either reset comes from the slower domain and
+from the bridge, which must clear on both sides. The ring half of the bridge
+takes the reset at most four ring periods (20 ns) after the input falls:
+
+- the first ``ring_clk`` edge may be lost to metastability
+- the next two edges pass the reset through the synchronizer
+- the fourth edge applies it, gated banks included
+
+The core half must stay in reset until its synchronized copy of the ring
+half's pointer has settled, three core periods (3.3 ns) later. The core half
+leaves reset two core edges (2.2 ns) after the input rises. The input must
+therefore be low for at least 20 + 3.3 - 2.2 = 21.1 ns, which we round up to
+five ring periods, 25 ns. The same count holds for ``rst_n`` alone, with
+``core_rst_ring`` clearing the ring half. The core domain itself takes a reset
+within four core periods (4.4 ns).
+
+Crossings
+~~~~~~~~~
+
+Every crossing is in ``ring_bridge``, apart from the four reset
+synchronizers:
+
+- a Gray-pointer FIFO carries probability writes and commands from the ring
+  side to the core side, and the core takes one entry a cycle
+- the staging register for pieces 0 to 2 sits on the core side
+- ``core_status`` crosses to the ring side by a request and acknowledge
+  handshake, and the interface note allows it to be 40 ring cycles old
+- the pending bits live on the ring side. They are set when the node pushes
+  a build or swap and cleared when ``build_done`` or ``swap_done`` comes back.
+
+The crossing paths are bounded by a maximum delay of one ``clk`` period
+(1.111 ns) with hold false paths. We do not declare the clocks asynchronous
+groups, because that would leave the Gray-coded bits free to skew by more
+than one cycle apart.
+
+Scan
+----
+
+The block has eight scan chains, each holding the flip-flops of one clock
+domain. Chains 0 to 6 hold the core, and chain 7 holds the ring domain. In
+shift mode ``scan_en`` is 1, both clocks run at 100 MHz and every clock gate
+is open. The RTL ties ``scan_out`` low. Flip-flops are replaced by scan
+flip-flops after the floorplan and stitched by location after a first global
+placement, and the seven core chains are balanced in length. The macros are
+not on a chain. Equivalence between the RTL and a netlist is checked with
+``scan_en`` held at 0 and the scan outputs left out.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as tall as it is wide, sized for 54%
+utilization. Utilization counts standard cells, taps and macros over the
+core area at the floorplan, with scan flip-flops in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28
+     - 1
+     - 234
+   * - ``fakeram_256x64``
+     - 16.72 x 42
+     - 1
+     - 702
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 2
+     - 3,112
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 2
+     - 722
+   * - total
+     -
+     - 6
+     - 4,770
+
+With about 7,500 um2 of standard cells (estimate, from the size below) the
+core needs (7,500 + 4,770) / 0.54 = 22,700 um2, which gives a core of about
+123 x 185 um. The outline is fixed at RTL freeze, which has not happened
+yet, and these figures will be redone from the synthesized area then.
+
+The data flow runs north to south and the rate row runs west to east:
+
+- the probability store and the two rate tables form a column on the west
+  side, 135.6 um of macro height with room below for channels
+- the builder, ring node and bridge sit east of the probability store in the
+  north band, and the stream input, group buffer and sequencer in the
+  north-east
+- the four lanes are columns east of the rate tables, each taking its
+  coefficients from the north and sending its survivor records south
+- the survivor macros sit in the south band under the lanes, with the
+  tracebacks and the stream output between them and the south edge.
+
+Every macro has its pins on M4 along its west edge in its own orientation. The west column is
+mirrored so that its pins face east toward the logic, and no macro is
+rotated. The two survivor macros face their pins toward the tracebacks
+between them. The 468 rate-row wires leave the rate tables eastward on M4 and
+M6, where the two tables' 93.6 um of edge offers about 3,400 tracks. Every
+macro edge without pins keeps a channel free of logic, and the mouths between
+macros get soft blockages.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - north (M5)
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``qz_*``,
+       ``scan_en``, ``scan_in``
+   * - south (M5)
+     - ``tp_*``, ``scan_out``
+   * - west
+     - ``ring_in_valid``, ``ring_in_data``
+   * - east
+     - ``ring_out_valid``, ``ring_out_data``, at the same y offsets and layer
+       as their west pins
+
+The west and east edges abut the neighbouring instances, so they carry the
+ring data and nothing else. The ring pins sit below the west column, facing a
+channel and never a macro. The ring node's input register is placed next to
+the west pins and its output register next to the east pins. Signals are routed on M1 to M6. M7 is kept clear
+for the chip's routes except for via landings, and M8 and M9 carry power.
+
+Power grid
+----------
+
+- Rails on M1 and M2 follow the cell rows.
+- Straps on M5 and M6 run over the core and over the macros.
+- Straps on M8 and M9 cross the whole block and carry the block's power
+  pins.
+- M7 holds only the via landings of the M6 to M8 stacks, on the M8 strap
+  pitch, so the chip keeps the M7 tracks between them.
+
+The static drop must stay within 3% on each rail at the SS corner, with
+1.5 mW for each macro and the logic's power from the workload run's
+activity, fed at the M9 pins.
+
+Timing budgets
+--------------
+
+Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold is also
+checked at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - register to register on ``clk``
+     - 1.111 ns less 33 ps setup uncertainty (1.078 ns)
+   * - north input to first register
+     - 1.111 ns less 445 ps input delay
+   * - last register to south output
+     - 1.111 ns less 555 ps output delay
+   * - ring input, ring output
+     - 5 ns less 2.25 ns each way, registered at the pins
+   * - macro clock to output
+     - 218 ps in the typical-only view, plus a 10% derate (240 ps)
+   * - ACS recursion
+     - one cycle: select, 29-bit add, four-way compare, select
+   * - ring to core crossings
+     - 1.111 ns maximum delay
+   * - hold
+     - 8 ps uncertainty
+
+Clock insertion must be at most 350 ps and skew at most 80 ps at every sink,
+macros included, so that the chip can balance the array. SLVT cells may be
+at most 35% of all cells, and they go first to the ACS recursion, which we
+estimate at about 0.84 ns in LVT and 1.09 ns in RVT. Note that the macros
+have a typical-only timing view, so every figure on a path through a macro
+is an estimate.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells (estimate)
+   * - stream input, sequencer and rate row
+     - 1,000 each
+   * - rate builder
+     - 4,000
+   * - stream output, ring node, bridge
+     - 600, 600, 800
+   * - shared units in all
+     - 9,000
+   * - one lane with its traceback
+     - 13,000 to 15,000
+   * - four lanes
+     - 52,000 to 60,000
+   * - block, registers kept apart
+     - 60,000 to 70,000
+   * - hold buffers on the macro inputs
+     - about 4,000
+
+A lane is dominated by its multipliers, about 2,300 partial-product bits
+(the 17 x 16 level product, the 11 x 11 dequantization, three squares and
+three products by m). Synthesis must keep the lanes' registers apart, or it
+merges equal pipeline registers across lanes. Keeping them adds about 5%. The
+macros have 782 switching inputs, each with a 50 ps hold requirement, which
+we expect to cost about five buffers apiece. The estimate is above the size
+target of about 50,000 placed cells, and the lane count stays at four, so
+any reduction has to come from inside the lane. The first synthesis run
+replaces these figures.
