@@ -364,7 +364,11 @@ Schedule
 
 Every step is fixed relative to the edge that samples the group's last beat,
 which we call edge 0. All four lanes run the same schedule, and plane type 0
-keeps it even though it searches one position fewer.
+keeps it even though it searches one position fewer. The lane as written
+takes ``trellis_pkg::LANE_SURVIVOR_DELAY`` (9) cycles from a coefficient at
+its input to that position's survivor record, which is 8 pipeline stages and
+the ACS, and ``trellis_pkg::LANE_RESULT_DELAY`` (25) cycles from ``start`` to
+its result.
 
 .. list-table::
    :header-rows: 1
@@ -381,12 +385,12 @@ keeps it even though it searches one position fewer.
      - 3 to 18
    * - rate rows read, position 15 down to 0
      - 8 to 23
-   * - candidate, distortion and rate pipeline, 10 stages
-     - 4 to 13 for position 15
+   * - lane pipeline for position 15
+     - 4 to 11
    * - ACS, position 15 down to 0
-     - 14 to 29
+     - 12 to 27
    * - survivor records written
-     - 15 to 30
+     - 13 to 28
    * - result header beats in ``tp_*``
      - 31, 32
    * - traceback reads, position 0 up to 15
@@ -397,7 +401,9 @@ keeps it even though it searches one position fewer.
      - 49
 
 The rate row of a position reaches the lanes ``trellis_pkg::RATE_ROW_DELAY``
-(6) cycles after its coefficient. The latency budget follows from the table:
+(6) cycles after its coefficient. The traceback and the output start at fixed
+edges, so the lane pipeline can change length without moving the ports. The
+latency budget follows from the table:
 
 .. list-table::
    :header-rows: 1
@@ -408,19 +414,23 @@ The rate row of a position reaches the lanes ``trellis_pkg::RATE_ROW_DELAY``
      - 2
    * - first coefficient read
      - 1
-   * - lane pipeline (planned 10, at most 14)
-     - 10
+   * - lane pipeline, 8 as written (planned 10, at most 14)
+     - 8
    * - ACS
      - 16
-   * - survivor write and first traceback read
+   * - last survivor write
+     - 1
+   * - slack before the traceback (0 at 10 stages)
      - 2
+   * - first traceback read
+     - 1
    * - output beats
      - 18
    * - total
      - 49
 
-The limit is 53, so the lane pipeline may grow to 14 stages before the
-latency is missed.
+The latency limit is 53, so the lane pipeline may grow to 14 stages, with the
+traceback and the output moved later by the excess over 10.
 
 Lane count
 ~~~~~~~~~~
@@ -501,8 +511,8 @@ behind the store.
 Survivor store
 ~~~~~~~~~~~~~~
 
-A pass writes 16 records at edges 15 to 30 and reads them at edges 31 to 46,
-holding one macro for 32 cycles. The next pass starts 18 cycles later, so it
+A pass writes 16 records at edges 13 to 28 and reads them at edges 31 to 46,
+holding one macro for 34 cycles. The next pass starts 18 cycles later, so it
 uses the other macro, chosen by pass parity. Two passes that share a macro
 are 36 cycles apart and never overlap.
 
@@ -675,11 +685,11 @@ The data flow runs north to south and the rate row runs west to east:
 - the four lanes are columns east of the rate tables, each taking its
   coefficients from the north and sending its survivor records south
 - the survivor macros sit in the south band under the lanes, with the
-  tracebacks and the stream output between them and the south edge.
+  tracebacks and the stream output between them and the south edge
 
-Every macro has its pins on M4 along its west edge in its own orientation. The west column is
-mirrored so that its pins face east toward the logic, and no macro is
-rotated. The two survivor macros face their pins toward the tracebacks
+Every macro has its pins on M4 along its west edge in its own orientation.
+The west column is mirrored so that its pins face east toward the logic, and
+no macro is rotated. The two survivor macros face their pins toward the tracebacks
 between them. The 468 rate-row wires leave the rate tables eastward on M4 and
 M6, where the two tables' 93.6 um of edge offers about 3,400 tracks. Every
 macro edge without pins keeps a channel free of logic, and the mouths between
