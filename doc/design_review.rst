@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed before design work began, and again after the changes
+that followed. Both reviews worked from the requirements and the plan alone.
+The reviewers worked concrete cases through the plan, recomputed its budgets
+and reported only faults they could show. The first review's findings are R1
+to R11, and the second review's cases are C1 to C4. Every fix below is now in the specification, and the last
+column names the run that must keep it fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix (or reason for none)
+     - Covering test or run
+   * - R1
+     - The end-of-block option at the first position, rate(EOB) + Z(0), can
+       reach 16 x (2^24 - 1) plus the rate, which is over 2^28. A plane type
+       3 block with all sixteen coefficients at 8192, q = 64 and m = 65535
+       wrapped that option to 75 in 28 bits, and end of block at 0 won.
+     - high
+     - Path metrics and Z are 29 bits, exact and never saturated inside the
+       search. Only the reported cost saturates.
+     - test=directed with every d(0) saturated and every L at 2 or less (a
+       reciprocal of 1), so that end of block stays allowed under C1's rule.
+       test=random with full-range coefficients and multipliers.
+   * - R2
+     - Rate fields of 12 bits capped token costs at 4095, while a path of
+       seven branches reaches 14,336. With VP8's default probabilities 309 of
+       the 1,056 token costs below the end-of-block node are over 4095
+       (largest 6,195), so common frames got wrong levels and costs.
+     - high
+     - Token costs are 13 bits and saturate at 8191, giving 468-bit rows.
+       Context 0 away from the plane's first band is measured from the node
+       below end of block, since it only follows a ZERO token.
+     - test=directed with probabilities that give token costs over 4095 and
+       one that saturates at 8191.
+   * - R3
+     - ``ring_clk`` and ``ring_rst_n`` were placed on the west edge. In the
+       abutted array that edge touches the neighbour's east edge, so
+       instances 1 to 3 would get no ring clock or reset.
+     - high
+     - The west and east edges carry the ring data only, at equal offsets.
+       Clocks, resets and scan pins are on the north and south edges.
+     - Floorplan check in CI (pin sides). Abutment check of four LEF copies,
+       each ``ring_out_*`` meeting the next ``ring_in_*``.
+   * - R4
+     - The table half was chosen by a header bit that the quantizer does not
+       send. A quantizer leaving it 0 never uses a new frame's table, and the
+       next build overwrites rows in use.
+     - medium
+     - The current half is core state, changed by a swap command. Each group
+       latches its half at beat 0, and the builder waits while a group in
+       flight holds the half it would write.
+     - test=swap, with builds and swaps while groups stream and every group
+       checked against the model with its own half.
+   * - R5
+     - A status read right after a build command returned the previous
+       build's done, because busy took several ring cycles to cross back.
+       Software would then swap to a half still being written.
+     - medium
+     - The ring side sets build or swap pending when it pushes the command
+       and clears it when the core reports completion.
+     - test=swap, with a status read in the ring cycle after each build and
+       each swap showing the pending bit.
+   * - R6
+     - A core reset arriving during output beat 5 cleared the sequencer
+       first, the output bank's clock gate closed, and ``tp_valid`` stayed 1
+       with stale data through the reset.
+     - medium
+     - Every clock gate's enable is ORed with its domain's synchronized
+       reset, and the minimum reset length counts the edge that applies it.
+     - test=core_reset, test=ring_reset and test=both_resets, each in
+       mid-traffic at the minimum length, with ``tp_valid`` and
+       ``ring_out_valid`` checked low throughout and an access in the first
+       cycle after.
+   * - R7
+     - With two lanes both passes of one group picked the same survivor
+       macro by group parity, so a single-port macro had to read and write
+       in the same cycles for 15 cycles.
+     - medium
+     - The survivor macro is chosen by pass parity.
+     - test=workload with back-to-back groups at full rate. At four lanes
+       each group is one pass, so consecutive groups alternate macros.
+   * - R8
+     - The cell estimate was a floor. A lane needs about 2,300
+       partial-product bits, so the block needs 60,000 to 70,000 cells before
+       hold buffers, and the planned cell area left 0.08 um2 a cell.
+     - medium
+     - Estimates restated at 13,000 to 15,000 cells a lane and 60,000 to
+       70,000 for the block, with the core near 123 x 185 um.
+     - The first synthesis and placement run, recorded among the runs, with
+       its cell count and area.
+   * - R9
+     - The west column as drawn, with a survivor macro below the
+       probability store and rate tables, needed 157 um of a 175 um core and
+       left no room for the builder or channels.
+     - low
+     - The survivor macros moved south under the lanes, and the builder sits
+       beside the ring node in the north band.
+     - Floorplan run with its picture and channel widths recorded, and the
+       floorplan check in CI.
+   * - R10
+     - A ring write of probability 0 indexed outside the 255-entry cost
+       table, giving X in simulation and undefined results in the model.
+     - low
+     - A probability of 0 is taken as 1, in the model and the RTL.
+     - test=directed with a probability of 0.
+   * - R11
+     - Ring budgets of 2.25 ns each way leave 2.75 ns inside an instance, and
+       two abutted instances could together use 5.5 ns of the 5 ns period.
+     - low
+     - The ring ports are registered next to their pins, so each side uses
+       far less than its budget.
+     - Sign-off port timing on ``ring_in_*`` and ``ring_out_*``, and the
+       abutment check of R3.
+   * - C1
+     - End of block could zero a position whose rounded level is 3 or more,
+       where 0 is not a candidate. Plane type 3, s0 = 0, every probability
+       128, x = 300 at position 0 and 0 elsewhere, q = 100, recip = 655,
+       round = 50, m = 1 gives L = 3. The right result is level 2, eob 1,
+       cost 1792, but end of block at 0 cost only 257.
+     - high
+     - End of block at position i is allowed only where every rounded level
+       from i to 15 is 2 or less.
+     - test=directed with this case, and test=random against the model.
+   * - C2
+     - The rule of choosing the lane count nearest 50,000 placed cells would
+       pick three lanes, which need two passes a group and miss the
+       throughput of one block a lane every 18 cycles. Two lanes also miss
+       the latency limit (49 + 18 = 67 against 53), and four instances would
+       give only 100 M groups/s against the 155.5 M needed.
+     - high
+     - ``LANES`` is fixed at 4, and size is reduced inside the lane.
+     - test=workload, which measures the block interval of each lane (at
+       most 18 cycles) and the group latency (49, limit 53).
+   * - C3
+     - A core reset during a build ends it with the half partly written,
+       and the plan did not say which half was current after the reset or
+       whether either held a whole table. Groups after the reset could read
+       a partly built table.
+     - medium
+     - Core reset selects half 0 and marks both halves not valid, so a
+       build and a swap are needed before groups give results. The status
+       byte shows both valid bits.
+     - test=core_reset with a reset during a build, and test=no_table for
+       groups dropped until the next build and swap.
+   * - C4
+     - A swap was to take effect at the next group boundary, but the
+       quantizer marks no frame boundary and a group may idle between beats.
+       The boundary was undefined while a group was open, so a swap could
+       split a group between two tables.
+     - medium
+     - A swap takes effect at once if no group is open, otherwise at the
+       edge that samples the open group's last beat, and every later beat 0
+       uses the new half.
+     - test=swap with swaps sent with and without a group open, and
+       test=malformed with a swap while a group that is then dropped is
+       open.
+
+Checked and found sound
+-----------------------
+
+The reviews also recomputed the following and found no fault:
+
+- macro area (4,770 um2) and memory fits (group buffer 54 of 64 rows,
+  probability store 192 of 256, rate rows 468 of 512 bits)
+- port occupancy of every macro at four lanes, and the survivor ping-pong
+- throughput of 200 M against 155.5 M groups/s for the array
+- the 16-bit survivor record and the end-of-block track
+- the header and output field widths
+- the drain rate of the bridge FIFO
+- the latency count, within the limit of 53 cycles for 10 to 14 pipeline
+  stages
+- the ACS in one cycle in LVT or SLVT (about 0.84 ns in LVT and 1.09 ns in
+  RVT, both estimates)
+- rate-row tracks (468 of about 3,400 on M4 and M6 along the rate tables)
+- scan shift at 100 MHz and the SLVT cap
