@@ -5,8 +5,9 @@ The plan was reviewed before design work began, and again after the changes
 that followed. Both reviews worked from the requirements and the plan alone.
 The reviewers worked concrete cases through the plan, recomputed its budgets
 and reported only faults they could show. The first review's findings are R1
-to R11, and the second review's cases are C1 to C4. Every fix below is now in the specification, and the last
-column names the run that must keep it fixed.
+to R11, and the second review's cases are C1 to C4. Each fix below is now in
+the specification, and the last column names the run that must keep it
+fixed.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ column names the run that must keep it fixed.
      - high
      - Path metrics and Z are 29 bits, exact and never saturated inside the
        search. Only the reported cost saturates.
-     - test=directed with every d(0) saturated and every L at 2 or less (a
+     - test=directed with each d(0) saturated and each L at 2 or less (a
        reciprocal of 1), so that end of block stays allowed under C1's rule.
        test=random with full-range coefficients and multipliers.
    * - R2
@@ -56,7 +57,7 @@ column names the run that must keep it fixed.
      - The current half is core state, changed by a swap command. Each group
        latches its half at beat 0, and the builder waits while a group in
        flight holds the half it would write.
-     - test=swap, with builds and swaps while groups stream and every group
+     - test=swap, with builds and swaps while groups stream and each group
        checked against the model with its own half.
    * - R5
      - A status read right after a build command returned the previous
@@ -120,7 +121,7 @@ column names the run that must keep it fixed.
        abutment check of R3.
    * - C1
      - End of block could zero a position whose rounded level is 3 or more,
-       where 0 is not a candidate. Plane type 3, s0 = 0, every probability
+       where 0 is not a candidate. Plane type 3, s0 = 0, all probabilities
        128, x = 300 at position 0 and 0 elsewhere, q = 100, recip = 655,
        round = 50, m = 1 gives L = 3. The right result is level 2, eob 1,
        cost 1792, but end of block at 0 cost only 257.
@@ -169,7 +170,7 @@ The reviews also recomputed the following and found no fault:
 
 - macro area (4,770 um2) and memory fits (group buffer 54 of 64 rows,
   probability store 192 of 256, rate rows 468 of 512 bits)
-- port occupancy of every macro at four lanes, and the survivor ping-pong
+- port occupancy of each macro at four lanes, and the survivor ping-pong
 - throughput of 200 M against 155.5 M groups/s for the array
 - the 16-bit survivor record and the end-of-block track
 - the header and output field widths

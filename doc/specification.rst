@@ -1,7 +1,7 @@
 Specification
 =============
 
-``trellis_optimizer`` chooses the quantized level of every coefficient of a
+``trellis_optimizer`` chooses the quantized level of each coefficient of a
 VP8 4x4 block by a rate-distortion trellis search. Groups of four blocks of
 one plane type arrive from the quantizer on the north edge. Four lanes search
 the four blocks in lockstep, in reverse scan order over three context states,
@@ -19,7 +19,7 @@ A well-formed group gives one result of four blocks. Lane k searches block k
 with the group's quantizer parameters and multiplier, the block's own
 first-token context and the token costs of the group's plane type. A group
 takes 18 cycles of the lanes, so the block accepts one group every 18 cycles,
-and every result leaves 49 cycles after the last beat of its group (the
+and each result leaves 49 cycles after the last beat of its group (the
 interface note, section Timing of a result). Results leave in arrival order.
 
 The arithmetic below is exact. The reference model, the RTL and the
@@ -323,10 +323,11 @@ Units and pipeline
      - header and level beats, port registers
      -
    * - ``u_ring_node`` (``ring_node``)
-     - ring registers at the pins, hop count, status replies, pending bits
+     - ring registers at the pins, hop count, status replies
      -
    * - ``u_ring_bridge`` (``ring_bridge``)
-     - ring-to-core FIFO, staging register, status to the ring side
+     - ring-to-core FIFO, pending bits, staging register, status to the
+       ring side
      -
 
 Each macro is instantiated as ``u_macro`` inside its wrapper. The rate row
@@ -338,7 +339,7 @@ second bits [467:256], with its upper 44 bits written as zero.
 Survivor record
 ~~~~~~~~~~~~~~~
 
-Each lane writes one 16-bit record a position, holding for every state the
+Each lane writes one 16-bit record a position, holding for each state the
 best candidate other than end of block. The four lanes fill one 64-bit row.
 End of block needs no bit because the track gives its position.
 
@@ -362,7 +363,7 @@ state, outputs the signed level and moves to the class of that level.
 Schedule
 ~~~~~~~~
 
-Every step is fixed relative to the edge that samples the group's last beat,
+Each step is fixed relative to the edge that samples the group's last beat,
 which we call edge 0. All four lanes run the same schedule, and plane type 0
 keeps it even though it searches one position fewer. The lane as written
 takes ``trellis_pkg::LANE_SURVIVOR_DELAY`` (9) cycles from a coefficient at
@@ -455,9 +456,10 @@ which costs both the latency and the throughput:
      - 100 M groups/s
 
 The encoder needs 155.5 M groups/s for sixteen modes at 4K60 (1.94 M
-macroblocks a second, with four Y groups and one Y2 group for each mode), and the latency limit is 53, so
-only four lanes serve. At four lanes 22% of the array is spare. Area is
-therefore recovered inside the lane and never by a lower lane count.
+macroblocks a second, with four Y groups and one Y2 group for each mode), and
+the latency limit is 53, so only four lanes serve. At four lanes 22% of the
+array is spare. Area is therefore recovered inside the lane rather than by a
+lower lane count.
 
 Memories
 --------
@@ -488,14 +490,14 @@ Each input beat is written in the cycle after it is sampled, into the slot
 that its group opened at beat 0. A dropped group's slot is reused by the next
 group. The read port serves 18 reads from edge 1 to edge 18 of each group,
 and because a new last beat can come no sooner than edge 18, the reads of
-consecutive groups never overlap. A read of the row being written returns the
-old contents, and the schedule never reads a row in the cycle it is written.
+consecutive groups do not overlap. A read of the row being written returns the
+old contents, and the schedule does not read a row in the cycle it is written.
 
 Rate tables
 ~~~~~~~~~~~
 
-The two single-port macros are read together at edges 8 to 23 of every group.
-At full rate that leaves two free cycles in every 18, and the sequencer grants
+The two single-port macros are read together at edges 8 to 23 of each group.
+At full rate that leaves two free cycles in 18, and the sequencer grants
 the builder's writes in those cycles, or in any cycle when no group is in
 flight. A write covers both macros at one address.
 
@@ -504,8 +506,8 @@ Probability store
 
 The single-port store takes a write from the bridge whenever piece 3 of a row
 arrives, and those writes have priority over the builder's reads. A write
-comes at most once every four ring cycles (about 18 core cycles), so the
-builder always gets most of the port, and the bridge FIFO never backs up
+comes at most once in four ring cycles (about 18 core cycles), so the
+builder always gets most of the port, and the bridge FIFO does not back up
 behind the store.
 
 Survivor store
@@ -514,14 +516,14 @@ Survivor store
 A pass writes 16 records at edges 13 to 28 and reads them at edges 31 to 46,
 holding one macro for 34 cycles. The next pass starts 18 cycles later, so it
 uses the other macro, chosen by pass parity. Two passes that share a macro
-are 36 cycles apart and never overlap.
+are 36 cycles apart and do not overlap.
 
 Table halves, build and swap
 ----------------------------
 
 The rate tables hold a current half and a next-frame half. The sequencer
 keeps the current half and a valid bit for each half. Each group latches the
-current half at its beat 0, and every row it reads comes from that half even
+current half at its beat 0, and each row it reads comes from that half even
 if a swap happens while it is in flight.
 
 A build writes all 32 rows of the next-frame half. The sequencer clears that
@@ -529,24 +531,26 @@ half's valid bit and pulses ``build_start`` once no group in flight holds the
 half. The builder reads six probability rows for each rate row (three contexts
 by two parts), sums the branch costs and writes the row in a granted cycle.
 When the last row is written it pulses ``build_done``, and the sequencer sets
-the valid bit. While groups stream at full rate the 32 writes take 16 group
-intervals, about 290 cycles (estimate).
+the valid bit. The builder spends about 44 cycles on a row (for each context
+two reads, a wait and eleven node steps, then the write), so a build takes
+about 1,400 cycles with no groups and about 1,700 cycles (1.9 us) while groups
+stream at full rate and each write waits for a free cycle (estimate).
 
 A swap waits for a running build to end. It then takes effect at once if no
 group is open, otherwise at the edge that samples the open group's last beat,
 whether that group turns out well formed or not. The swap exchanges the
-halves and their valid bits, and every first beat after it uses the new
+halves and their valid bits, and each first beat after it uses the new
 current half. The quantizer marks no frame boundary, so a group boundary is
 the only point at which a swap cannot split a group between two tables.
 
-Commands must never stall the bridge FIFO, because probability writes keep
+Commands must not stall the bridge FIFO, because probability writes keep
 arriving behind them. The sequencer therefore holds a waiting build and a
 waiting swap as flags, together with their order, and takes the next FIFO
 entry in the following cycle. A clear acts as soon as it arrives.
 
 After a core reset half 0 is current and both halves are not valid, so a
 build and a swap are needed before any group gives a result. Until then
-every well-formed group is dropped and ``no_table`` is set. The status byte
+each well-formed group is dropped and ``no_table`` is set. The status byte
 shows both valid bits.
 
 Clocks, resets and crossings
@@ -607,14 +611,14 @@ within four core periods (4.4 ns).
 Crossings
 ~~~~~~~~~
 
-Every crossing is in ``ring_bridge``, apart from the four reset
+All crossings are in ``ring_bridge``, apart from the four reset
 synchronizers:
 
 - a Gray-pointer FIFO carries probability writes and commands from the ring
   side to the core side, and the core takes one entry a cycle
 - the staging register for pieces 0 to 2 sits on the core side
-- ``core_status`` crosses to the ring side by a request and acknowledge
-  handshake, and the interface note allows it to be 40 ring cycles old
+- ``core_status`` crosses to the ring side by a toggle handshake, and the
+  interface note allows it to be 40 ring cycles old
 - the pending bits live on the ring side. They are set when the node pushes
   a build or swap and cleared when ``build_done`` or ``swap_done`` comes back.
 
@@ -628,7 +632,7 @@ Scan
 
 The block has eight scan chains, each holding the flip-flops of one clock
 domain. Chains 0 to 6 hold the core, and chain 7 holds the ring domain. In
-shift mode ``scan_en`` is 1, both clocks run at 100 MHz and every clock gate
+shift mode ``scan_en`` is 1, both clocks run at 100 MHz and each clock gate
 is open. The RTL ties ``scan_out`` low. Flip-flops are replaced by scan
 flip-flops after the floorplan and stitched by location after a first global
 placement, and the seven core chains are balanced in length. The macros are
@@ -687,13 +691,13 @@ The data flow runs north to south and the rate row runs west to east:
 - the survivor macros sit in the south band under the lanes, with the
   tracebacks and the stream output between them and the south edge
 
-Every macro has its pins on M4 along its west edge in its own orientation.
+Each macro has its pins on M4 along its west edge in its own orientation.
 The west column is mirrored so that its pins face east toward the logic, and
-no macro is rotated. The two survivor macros face their pins toward the tracebacks
-between them. The 468 rate-row wires leave the rate tables eastward on M4 and
-M6, where the two tables' 93.6 um of edge offers about 3,400 tracks. Every
-macro edge without pins keeps a channel free of logic, and the mouths between
-macros get soft blockages.
+no macro is rotated. The two survivor macros face their pins toward the
+tracebacks between them. The 468 rate-row wires leave the rate tables
+eastward on M4 and M6, where the two tables' 93.6 um of edge offers about
+3,400 tracks. Each macro edge without pins keeps a channel free of logic, and
+the mouths between macros get soft blockages.
 
 Pins
 ~~~~
@@ -716,9 +720,10 @@ Pins
 
 The west and east edges abut the neighbouring instances, so they carry the
 ring data and nothing else. The ring pins sit below the west column, facing a
-channel and never a macro. The ring node's input register is placed next to
-the west pins and its output register next to the east pins. Signals are routed on M1 to M6. M7 is kept clear
-for the chip's routes except for via landings, and M8 and M9 carry power.
+channel rather than a macro. The ring node's input register is placed next to
+the west pins and its output register next to the east pins. Signals are
+routed on M1 to M6. M7 is kept clear for the chip's routes except for via
+landings, and M8 and M9 carry power.
 
 Power grid
 ----------
@@ -766,8 +771,8 @@ Clock insertion must be at most 350 ps and skew at most 80 ps at every sink,
 macros included, so that the chip can balance the array. SLVT cells may be
 at most 35% of all cells, and they go first to the ACS recursion, which we
 estimate at about 0.84 ns in LVT and 1.09 ns in RVT. Note that the macros
-have a typical-only timing view, so every figure on a path through a macro
-is an estimate.
+have a typical-only timing view, so figures on paths through a macro are
+estimates.
 
 Size
 ----
