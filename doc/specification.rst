@@ -546,7 +546,9 @@ the only point at which a swap cannot split a group between two tables.
 Commands must not stall the bridge FIFO, because probability writes keep
 arriving behind them. The sequencer therefore holds a waiting build and a
 waiting swap as flags, together with their order, and takes the next FIFO
-entry in the following cycle. A clear acts as soon as it arrives.
+entry in the following cycle. A clear acts when it reaches the sequencer.
+It touches only the sticky bits, so it does not wait behind a waiting build
+or swap.
 
 After a core reset half 0 is current and both halves are not valid, so a
 build and a swap are needed before any group gives a result. Until then
