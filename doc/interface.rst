@@ -287,10 +287,9 @@ position 0 is 0.
 Timing of a result
 ------------------
 
-Let cycle 0 be the ``clk`` edge that samples the last input beat of a
+Let edge 0 be the ``clk`` edge that samples the last input beat of a
 well-formed group. The result's last beat (``tp_last`` = 1) is driven after
-edge ``LATENCY`` and sampled by the packer at edge ``LATENCY`` + 1, where
-the latency in cycles, counted between those sampling edges, is
+edge ``LATENCY`` - 1 and sampled by the packer at edge ``LATENCY``, where
 
 .. list-table::
    :header-rows: 1
@@ -304,8 +303,6 @@ the latency in cycles, counted between those sampling edges, is
    * - lane rate
      - one block per lane every 18 cycles
 
-The latency counts the edge that samples the last input beat as 0 and the
-edge at which the packer samples ``tp_last`` = 1 as the latency.
 
 Ring
 ----
@@ -378,7 +375,9 @@ Commands
      - none
      - no action; the word is forwarded
 
-Commands act in the order received. A build starts once no group in
+Commands are taken in the order received and never stall the bridge. A
+clear acts at once. A build or swap that must wait is held until it can
+act, and a later build waits behind an earlier swap. A build starts once no group in
 flight reads the next-frame half, and runs in the rate tables' free cycles
 (two of every 18 while groups stream, every cycle otherwise). A swap waits
 for any earlier build to finish. It then takes effect at once if no group
