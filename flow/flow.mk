@@ -1,0 +1,68 @@
+# LAYOUT SETTINGS
+LAYOUT_DIR ?= build/layout
+LAYOUT_NETLIST ?= build/synth/trellis_optimizer.v
+LAYOUT_SDC ?= constraints/trellis_optimizer_func.sdc
+LAYOUT_THREADS ?= 4
+LAYOUT_OUTLINE ?= flow/outline.tcl
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) \
+	SDC_FILE=$(LAYOUT_SDC) THREADS=$(LAYOUT_THREADS) OUTLINE=$(LAYOUT_OUTLINE)
+LAYOUT_COMMON = flow/setup.tcl $(wildcard constraints/*.sdc)
+
+.PHONY: floorplan pdn scan place layout-congestion layout-picture outline \
+	check-floorplan check-floorplan-selftest
+
+# STAGES
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+pdn: $(LAYOUT_DIR)/pdn.odb
+scan: $(LAYOUT_DIR)/scan.odb
+place: $(LAYOUT_DIR)/place.odb
+
+$(LAYOUT_DIR)/floorplan.odb: flow/floorplan.tcl $(LAYOUT_NETLIST) $(LAYOUT_COMMON) $(wildcard $(LAYOUT_OUTLINE))
+	mkdir -p $(LAYOUT_DIR)
+	$(LAYOUT_ENV) $(PNR) flow/floorplan.tcl > $(LAYOUT_DIR)/floorplan.log 2>&1 || { tail -20 $(LAYOUT_DIR)/floorplan.log; exit 1; }
+
+$(LAYOUT_DIR)/pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_COMMON)
+	$(LAYOUT_ENV) $(PNR) flow/pdn.tcl > $(LAYOUT_DIR)/pdn.log 2>&1 || { tail -20 $(LAYOUT_DIR)/pdn.log; exit 1; }
+
+$(LAYOUT_DIR)/scan.odb: flow/scan.tcl $(LAYOUT_DIR)/pdn.odb $(LAYOUT_COMMON)
+	$(LAYOUT_ENV) $(PNR) flow/scan.tcl > $(LAYOUT_DIR)/scan.log 2>&1 || { tail -20 $(LAYOUT_DIR)/scan.log; exit 1; }
+
+$(LAYOUT_DIR)/place.odb: flow/place.tcl $(LAYOUT_DIR)/scan.odb $(LAYOUT_COMMON)
+	$(LAYOUT_ENV) $(PNR) flow/place.tcl > $(LAYOUT_DIR)/place.log 2>&1 || { tail -20 $(LAYOUT_DIR)/place.log; exit 1; }
+
+# Global routing once after placement, to judge congestion
+layout-congestion: $(LAYOUT_DIR)/place.odb flow/congestion.tcl
+	$(LAYOUT_ENV) $(PNR) flow/congestion.tcl > $(LAYOUT_DIR)/congestion.log 2>&1 || { tail -20 $(LAYOUT_DIR)/congestion.log; exit 1; }
+
+# The derived outline becomes the frozen one
+outline: $(LAYOUT_DIR)/floorplan.odb
+	cp $(LAYOUT_DIR)/outline.tcl flow/outline.tcl
+
+# PICTURE
+layout-picture: $(LAYOUT_DIR)/place.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LAYOUT_DIR)/place.def \
+		PICTURE_WIDTH=800 PICTURE_PNG=doc/layout.png $(OPENROAD) -exit -no_init flow/picture.tcl
+
+# FLOORPLAN CHECK
+# Utilization is held at the scan stage, before repairs add cells, and the
+# rest on the placed design.
+CHECK_FLOORPLAN = PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+check-floorplan: $(LAYOUT_DIR)/place.odb
+	CHECK_STAGE=floorplan CHECK_DEF=$(LAYOUT_DIR)/scan.def $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/check_floorplan.log 2>&1 \
+		|| { grep "^FAIL" $(LAYOUT_DIR)/check_floorplan.log; tail -3 $(LAYOUT_DIR)/check_floorplan.log; exit 1; }
+	CHECK_STAGE=place CHECK_DEF=$(LAYOUT_DIR)/place.def $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/check_placement.log 2>&1 \
+		|| { grep "^FAIL" $(LAYOUT_DIR)/check_placement.log; tail -3 $(LAYOUT_DIR)/check_placement.log; exit 1; }
+	grep -h "^check_floorplan" $(LAYOUT_DIR)/check_floorplan.log $(LAYOUT_DIR)/check_placement.log
+
+# A copy of the placed DEF with ring_in_valid one track higher must fail
+check-floorplan-selftest: $(LAYOUT_DIR)/place.odb
+	awk '/^ *- ring_in_valid /{pin = 1} pin && /PLACED|FIXED/{sub(/\( [0-9-]+ [0-9-]+ \)/, "( " $$4 " " $$5 + 48 " )"); pin = 0} {print}' \
+		$(LAYOUT_DIR)/place.def > $(LAYOUT_DIR)/moved_ring_pin.def
+	if CHECK_STAGE=place CHECK_DEF=$(LAYOUT_DIR)/moved_ring_pin.def $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/selftest.log 2>&1; then \
+		echo "check-floorplan-selftest: a moved ring pin passed the check"; exit 1; \
+	fi
+	grep "^FAIL" $(LAYOUT_DIR)/selftest.log
