@@ -44,7 +44,7 @@ outline: $(LAYOUT_DIR)/floorplan.odb
 # PICTURE
 layout-picture: $(LAYOUT_DIR)/place.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LAYOUT_DIR)/place.def \
-		PICTURE_WIDTH=800 PICTURE_PNG=doc/layout.png $(OPENROAD) -exit -no_init flow/picture.tcl
+		PICTURE_WIDTH=600 PICTURE_PNG=doc/layout.png $(OPENROAD) -exit -no_init flow/picture.tcl
 
 # FLOORPLAN CHECK
 # Utilization is held at the scan stage, before repairs add cells, and the
