@@ -68,14 +68,14 @@ set file [open $derived_file w]
 puts $file "set core_width $derived_width"
 puts $file "set core_height $derived_height"
 close $file
+# A frozen outline wins over the derived one
 if {[file exists $outline_file]} {
   source $outline_file
   puts "Outline: frozen core $core_width x $core_height um (derived $derived_width x $derived_height)"
 } else {
   set core_width $derived_width
   set core_height $derived_height
-  file copy -force $derived_file $outline_file
-  puts "Outline: derived core $core_width x $core_height um, written to $outline_file"
+  puts "Outline: derived core $core_width x $core_height um"
 }
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

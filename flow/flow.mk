@@ -11,7 +11,7 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAY
 	SDC_FILE=$(LAYOUT_SDC) THREADS=$(LAYOUT_THREADS) OUTLINE=$(LAYOUT_OUTLINE)
 LAYOUT_COMMON = flow/setup.tcl $(wildcard constraints/*.sdc)
 
-.PHONY: floorplan pdn scan place layout-congestion layout-picture outline \
+.PHONY: floorplan pdn scan place layout-congestion layout-picture freeze-outline \
 	check-floorplan check-floorplan-selftest
 
 # STAGES
@@ -37,9 +37,10 @@ $(LAYOUT_DIR)/place.odb: flow/place.tcl $(LAYOUT_DIR)/scan.odb $(LAYOUT_COMMON)
 layout-congestion: $(LAYOUT_DIR)/place.odb flow/congestion.tcl
 	$(LAYOUT_ENV) $(PNR) flow/congestion.tcl > $(LAYOUT_DIR)/congestion.log 2>&1 || { tail -20 $(LAYOUT_DIR)/congestion.log; exit 1; }
 
-# The derived outline becomes the frozen one
-outline: $(LAYOUT_DIR)/floorplan.odb
-	cp $(LAYOUT_DIR)/outline.tcl flow/outline.tcl
+# The die is derived from the netlist on every run until this target
+# freezes it in flow/outline.tcl
+freeze-outline: $(LAYOUT_DIR)/floorplan.odb
+	cp $(LAYOUT_DIR)/outline.tcl $(LAYOUT_OUTLINE)
 
 # PICTURE
 layout-picture: $(LAYOUT_DIR)/place.odb
