@@ -11,15 +11,15 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.76 -pitch 5.76 -offset 1.44
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 2.664 -pitch 5.76 -offset 1.44
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.592 -pitch 5.76 -offset 1.44
 
 # M6 and M8 both run horizontally in this kit, so M8 is fed from the M5
 # straps by stacked vias, which leave short M6 and M7 landings at each
 # crossing and the rest of M7 free. M8 straps are centred in the gaps
 # between M6 straps so that those landings clear them.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 7.04 -pitch 17.28 -offset 2.88
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 7.04 -pitch 17.28 -offset 2.88
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.16 -pitch 11.52 -offset 2.88
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.16 -pitch 11.52 -offset 2.88
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
