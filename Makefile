@@ -1,0 +1,140 @@
+TOP := trellis_optimizer
+THREADS := 4
+BUILD := build
+
+# SOURCES
+design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)) if isinstance($(1), list) else $(1))' 2>/dev/null)
+
+RTL_FILES := $(call design_field,d["files"])
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/trellis_pkg.sv rtl/cost_table_pkg.sv \
+	$(filter-out rtl/trellis_pkg.sv rtl/cost_table_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+MACRO_MODELS := $(sort $(wildcard rtl/macros/*.sv))
+BENCH_TOP := $(call design_field,d["bench"]["top"])
+BENCH_FILES := $(call design_field,d["bench"]["files"])
+FUNC_SDC := constraints/$(TOP)_func.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+LAYOUT_DIR := $(BUILD)/layout
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: model cases sim lint synth eqcheck eqcheck-place signoff-early ci clean FORCE
+
+# CONTENT STAMPS
+# A stamp holds a hash of a stage's command and of its inputs' contents, and
+# is rewritten only when that hash changes. Stages depend on their stamp, so
+# they rerun when content changes and not when dates do.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha256sum $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# MODEL
+model:
+	$(MAKE) -C model all
+
+cases:
+	$(MAKE) -C model cases
+
+# SIMULATION
+SIM_DIR := $(BUILD)/sim
+SIM_RUNS := tb/runs.txt
+
+$(SIM_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) -v $(KIT_CELL_MODELS) $(BENCH_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Each line of the runs file holds the plusargs of one run, and a run passes
+# when the simulator exits cleanly and the bench ends on BENCH PASS.
+sim: $(SIM_DIR)/files.f
+	@test -f $(SIM_RUNS) || { echo "sim: $(SIM_RUNS) is missing"; exit 1; }
+	@failed=0; \
+	while read -r plusargs; do \
+		case "$$plusargs" in ''|'#'*) continue;; esac; \
+		name=$$(echo "$$plusargs" | sed -e 's/+//g' -e 's/ /,/g'); \
+		log=$(SIM_DIR)/$$name.log; \
+		if $(call sim_command,$(SIM_DIR)/files.f,$(BENCH_TOP),$$plusargs +period_ns=1.111) > $$log 2>&1 \
+			&& tail -1 $$log | grep -q '^BENCH PASS'; then \
+			echo "PASS $$name"; \
+		else \
+			echo "FAIL $$name (see $$log)"; tail -5 $$log; failed=$$((failed + 1)); \
+		fi; \
+	done < $(SIM_RUNS); \
+	test $$failed -eq 0
+
+# LINT
+LINT_DIR := $(BUILD)/lint
+
+lint:
+	@mkdir -p $(LINT_DIR)
+	@printf '`verilator_config\nlint_off -file "%s/*"\n' "$(FLOW_HOME)" > $(LINT_DIR)/kit.vlt
+	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module $(TOP) \
+		$(LINT_DIR)/kit.vlt $(RTL_FILES) $(MACRO_MODELS) -v $(KIT_CELL_MODELS)
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(call synth_command,$(SYNTH_DIR),$(FUNC_SDC),$(RTL_FILES)),$(wildcard design.json) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	rm -rf $@ $(SYNTH_DIR)/stages
+	$(call synth_command,$(SYNTH_DIR),$(FUNC_SDC),$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/vt.txt
+
+# EQUIVALENCE
+EQUIV_DIR := $(BUILD)/eqcheck
+
+eqcheck: $(EQUIV_DIR)/synth.pass
+
+eqcheck-place: $(EQUIV_DIR)/place.pass
+
+$(EQUIV_DIR)/synth.sha: FORCE
+	$(call stamp,synth,$(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.sh)
+
+$(EQUIV_DIR)/synth.pass: $(EQUIV_DIR)/synth.sha $(SYNTH_NETLIST)
+	rm -f $@
+	$(call equiv_command,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,synth)
+	touch $@
+
+$(LAYOUT_DIR)/place.v: $(LAYOUT_DIR)/place.odb tools/def_netlist.tcl
+	$(call def_netlist_command,$(LAYOUT_DIR)/place.def,$@) > $(LAYOUT_DIR)/place_netlist.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/place_netlist.log; exit 1; }
+
+$(EQUIV_DIR)/place.sha: FORCE
+	$(call stamp,place,$(LAYOUT_DIR)/place.v $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.sh)
+
+$(EQUIV_DIR)/place.pass: $(EQUIV_DIR)/place.sha $(LAYOUT_DIR)/place.v
+	rm -f $@
+	$(call equiv_command,$(LAYOUT_DIR)/place.v,$(SYNTH_DIR)/stages,place)
+	touch $@
+
+# SIGN-OFF
+signoff-early: $(LAYOUT_DIR)/place.odb
+	signoff run signoff/$(TOP).toml --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff_early
+
+ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff_ci
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory eqcheck-place
+	$(MAKE) --no-print-directory signoff-early
+	$(MAKE) --no-print-directory check-floorplan
+
+clean:
+	rm -rf $(SIM_DIR) $(LINT_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) \
+		$(BUILD)/signoff_early $(BUILD)/signoff_ci
+	$(MAKE) -C model clean
