@@ -22,20 +22,20 @@ place: $(LAYOUT_DIR)/place.odb
 
 $(LAYOUT_DIR)/floorplan.odb: flow/floorplan.tcl $(LAYOUT_NETLIST) $(LAYOUT_COMMON) $(wildcard $(LAYOUT_OUTLINE))
 	mkdir -p $(LAYOUT_DIR)
-	$(LAYOUT_ENV) $(PNR) flow/floorplan.tcl > $(LAYOUT_DIR)/floorplan.log 2>&1 || { tail -20 $(LAYOUT_DIR)/floorplan.log; exit 1; }
+	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/floorplan.tcl > $(LAYOUT_DIR)/floorplan.log 2>&1 || { tail -20 $(LAYOUT_DIR)/floorplan.log; exit 1; }
 
 $(LAYOUT_DIR)/pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_COMMON)
-	$(LAYOUT_ENV) $(PNR) flow/pdn.tcl > $(LAYOUT_DIR)/pdn.log 2>&1 || { tail -20 $(LAYOUT_DIR)/pdn.log; exit 1; }
+	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/pdn.tcl > $(LAYOUT_DIR)/pdn.log 2>&1 || { tail -20 $(LAYOUT_DIR)/pdn.log; exit 1; }
 
 $(LAYOUT_DIR)/scan.odb: flow/scan.tcl $(LAYOUT_DIR)/pdn.odb $(LAYOUT_COMMON)
-	$(LAYOUT_ENV) $(PNR) flow/scan.tcl > $(LAYOUT_DIR)/scan.log 2>&1 || { tail -20 $(LAYOUT_DIR)/scan.log; exit 1; }
+	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/scan.tcl > $(LAYOUT_DIR)/scan.log 2>&1 || { tail -20 $(LAYOUT_DIR)/scan.log; exit 1; }
 
 $(LAYOUT_DIR)/place.odb: flow/place.tcl $(LAYOUT_DIR)/scan.odb $(LAYOUT_COMMON)
-	$(LAYOUT_ENV) $(PNR) flow/place.tcl > $(LAYOUT_DIR)/place.log 2>&1 || { tail -20 $(LAYOUT_DIR)/place.log; exit 1; }
+	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/place.tcl > $(LAYOUT_DIR)/place.log 2>&1 || { tail -20 $(LAYOUT_DIR)/place.log; exit 1; }
 
 # Global routing once after placement, to judge congestion
 layout-congestion: $(LAYOUT_DIR)/place.odb flow/congestion.tcl
-	$(LAYOUT_ENV) $(PNR) flow/congestion.tcl > $(LAYOUT_DIR)/congestion.log 2>&1 || { tail -20 $(LAYOUT_DIR)/congestion.log; exit 1; }
+	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/congestion.tcl > $(LAYOUT_DIR)/congestion.log 2>&1 || { tail -20 $(LAYOUT_DIR)/congestion.log; exit 1; }
 
 # The die is derived from the netlist on every run until this target
 # freezes it in flow/outline.tcl
