@@ -92,8 +92,9 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -rf $@ $(SYNTH_DIR)/stages
 	$(call synth_command,$(SYNTH_DIR),$(FUNC_SDC),$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@grep -v "^#" $(SYNTH_DIR)/results.txt
 	@cat $(SYNTH_DIR)/vt.txt
+	@awk '$$1 == "SL" && $$3 + 0 > 35 { print "synth: SLVT cells above 35%"; exit 1 }' $(SYNTH_DIR)/vt.txt || { rm -f $@; exit 1; }
 
 # EQUIVALENCE
 EQUIV_DIR := $(BUILD)/eqcheck
