@@ -38,3 +38,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched in the layout"
+
+# PORT BUDGETS BEYOND THE LOCKED ONES
+# Scan ports take the budget of their clock's stream ports, and shift mode keeps the functional numbers
+[[timing.port]]
+name = ["ring_in_*", "scan_in[7]"]
+input_ns = [0.0, 2.25]
+
+[[timing.port]]
+name = ["ring_out_*", "scan_out[7]"]
+output_ns = [0.0, 2.25]
+
+[[timing.port]]
+name = ["qz_*", "scan_in*"]
+input_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["tp_*", "scan_out*"]
+output_ns = [0.0, 0.555]
