@@ -2,7 +2,6 @@ set previous_stage pdn
 source [file join [file dirname [info script]] setup.tcl]
 
 set core_chains 7
-set ring_chain 7
 set serpentine_band 5.4
 set db [ord::get_db]
 
@@ -160,22 +159,31 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A synchronizer's first stage samples a signal of another domain or a port
+# A synchronizer's first stage samples a reset input or a flop of the
+# other domain, perhaps through buffers
+set asynchronous_ports {rst_n ring_rst_n}
 proc first_stage {flop} {
   set net [[$flop findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] in $::asynchronous_ports}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {![[$inst getMaster] isSequential] || $clock eq "NULL"} {
+      return 0
+    }
+    return [expr {[clock_port [$flop findITerm CLK]] ne [clock_port $clock]}]
   }
-  if {[llength [$net getBTerms]] > 0} {
-    return 1
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential]} {
-    return 0
-  }
-  set own [clock_port [$flop findITerm CLK]]
-  set other [clock_port [[$driver getInst] findITerm CLK]]
-  return [expr {$own ne $other}]
+  return 0
 }
 
 # CHAIN ORDER

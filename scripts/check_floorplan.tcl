@@ -310,16 +310,20 @@ proc domain {flop} {
   return [expr {$kind eq "port" ? $name : ""}]
 }
 
+set asynchronous_ports {rst_n ring_rst_n}
 proc first_stage {flop} {
   lassign [source_of [$flop findITerm D]] kind from
   if {$kind eq "port"} {
-    return 1
+    return [expr {$from in $::asynchronous_ports}]
   }
   if {$kind ne "pin"} {
     return 0
   }
   set driver [$from getInst]
-  return [expr {[is_flop [[$driver getMaster] getName]] && [domain $driver] ne [domain $flop]}]
+  if {![is_flop [[$driver getMaster] getName]]} {
+    return 0
+  }
+  return [expr {[domain $driver] ne [domain $flop]}]
 }
 
 set scan_flops {}
