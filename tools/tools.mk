@@ -17,6 +17,10 @@ synth_command = THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(TOP) $(1) $(2) $(3
 # Arguments: file list, top, plusargs
 sim_command = $(SIM) sim -f $(1) --top $(2) --threads $(THREADS) $(3)
 
+# Arguments: file list, top, plusargs. A netlist runs with the cells' timing
+# left out, from the cells' logic alone.
+netlist_sim_command = $(SIM) sim -nospecify -f $(1) --top $(2) --threads $(THREADS) $(3)
+
 # EQUIVALENCE
 # Arguments: netlist, stages folder of its synthesis, work folder name
 equiv_command = THREADS=$(THREADS) TOP=$(TOP) LIBS="$(strip $(SS_CELL_LIBS) $(MACRO_LIBS))" RTL_FILES="$(RTL_FILES)" \
