@@ -1,0 +1,135 @@
+set platform_dir $::env(PLATFORM_DIR)
+set corner $::env(CHECK_CORNER)
+set task $::env(TIMING_TASK)
+
+# LIBRARIES
+set tag [string toupper $corner]
+foreach flavour {RVT LVT SLVT} {
+  foreach file [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}_${tag}_nldm_2\[12\]*.lib*]] {
+    read_liberty $file
+  }
+}
+set macro_masters {fakeram_256x64 fakeram7_64x256 fakeregfile_64x64 fakeram7_128x64}
+foreach macro $macro_masters {
+  read_liberty $platform_dir/lib/NLDM/$macro.lib
+}
+
+# DESIGN
+# The block is read from its DEF with parasitics, or as its Liberty view
+# inside a wrapper that has the block's own ports. The view is timed in
+# sta, since openroad links only cells that have a LEF.
+if {$task eq "model"} {
+  read_liberty $::env(VIEW_LIB)
+  read_verilog $::env(WRAPPER)
+  link_design trellis_optimizer_wrapper
+} else {
+  set_thread_count $::env(THREADS)
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavour {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  read_def $::env(CHECK_DEF)
+}
+
+# CONSTRAINTS
+# Port budgets are kept against the clock port, since a view has no
+# registers to take a mean arrival from, and the clocks are propagated here.
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# write_timing_model sets the derates aside, so a view holds nominal
+# delays and the top derates them again. Both sides are compared without.
+if {$task ne "view"} {
+  unset_timing_derate
+}
+
+# PARASITICS
+if {$task ne "model"} {
+  set routed_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      incr routed_nets
+    }
+  }
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  if {$routed_nets > 0} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    puts "INFO $corner: parasitics extracted from $routed_nets routed nets"
+  } elseif {[info exists ::env(ALLOW_PLACEMENT_ESTIMATE)] && $::env(ALLOW_PLACEMENT_ESTIMATE)} {
+    set_wire_rc -signal -layers {M3 M4}
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    puts "INFO $corner: parasitics estimated from placement, for a trial of the scripts only"
+  } else {
+    puts "FAIL $::env(CHECK_DEF) has no routed nets, and views are taken from the routed block"
+    exit 1
+  }
+}
+
+# VIEW AND WRAPPER
+# The wrapper's buses keep their width, so that the view's bus ports
+# connect by name.
+if {$task eq "view"} {
+  set widths [dict create]
+  set directions [dict create]
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in {VDD VSS}} {
+      continue
+    }
+    if {[regexp {^(\w+)\[(\d+)\]$} $name -> base bit]} {
+      set name $base
+      set bit [expr {$bit + 1}]
+    } else {
+      set bit 0
+    }
+    if {![dict exists $widths $name] || [dict get $widths $name] < $bit} {
+      dict set widths $name $bit
+    }
+    dict set directions $name [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
+  }
+  set handle [open $::env(WRAPPER) w]
+  puts $handle "module trellis_optimizer_wrapper ([join [dict keys $widths] {, }]);"
+  dict for {name width} $widths {
+    set range [expr {$width > 0 ? "\[[expr {$width - 1}]:0\] " : ""}]
+    puts $handle "  [dict get $directions $name] $range$name;"
+  }
+  set connections [lmap name [dict keys $widths] {format ".%s(%s)" $name $name}]
+  puts $handle "  trellis_optimizer u_block ([join $connections {, }]);"
+  puts $handle "endmodule"
+  close $handle
+
+  write_timing_model -library_name trellis_optimizer_$corner -cell_name trellis_optimizer $::env(VIEW_LIB)
+  puts "INFO wrote $::env(VIEW_LIB) and $::env(WRAPPER)"
+  exit 0
+}
+
+# PORT TIMING
+# Worst slack of each port for setup and hold. With equal constraints on
+# both sides, a difference in slack is a difference in the port's timing.
+set handle [open $::env(PORT_TIMING) w]
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set name [get_full_name $port]
+  set direction [get_property $port direction]
+  foreach {check delay} {setup max hold min} {
+    if {$direction eq "input"} {
+      set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 1]
+    } else {
+      set ends [find_timing_paths -to $port -path_delay $delay -group_path_count 1]
+    }
+    foreach end $ends {
+      set slack [get_property $end slack]
+      if {$slack ne "" && $slack ne "INF"} {
+        puts $handle [format "%s %s %s %.2f" $name $direction $check $slack]
+      }
+    }
+  }
+}
+close $handle
+puts "INFO wrote $::env(PORT_TIMING)"
