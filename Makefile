@@ -21,6 +21,7 @@ LAYOUT_DIR := $(BUILD)/layout
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: model cases sim lint synth eqcheck eqcheck-place signoff-early ci clean FORCE
 
