@@ -129,7 +129,9 @@ signoff-early: $(LAYOUT_DIR)/place.odb
 	signoff run signoff/$(TOP).toml --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff_early
 
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff_ci
+	$(MAKE) --no-print-directory lint
+	$(MAKE) -C model all check
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory eqcheck-place
