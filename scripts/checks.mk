@@ -38,11 +38,13 @@ checks-selftest:
 	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi; \
 	echo "self-tests passed"
 
-# A self-test runs its check on a broken copy and passes when the check fails
+# A self-test runs its check on a broken copy and passes when the check
+# fails after it has measured
 define expect_failure
 	@if $(1) > $(2) 2>&1; then \
 		echo "$@: the check passed a broken input (see $(2))"; exit 1; \
 	fi
+	@grep -q "^FIGURE" $(2) || { echo "$@: the check broke before it measured (see $(2))"; exit 1; }
 	@grep -h "^FIGURE\|^FAIL\|^UNKNOWN\|^MISMATCH" $(2) | head -8
 	@echo "$@: the check failed as it should"
 endef
