@@ -228,7 +228,8 @@ well formed when its beat 0 has ``qz_first`` = 1 and ``qz_last`` = 0, beats
 1 to 16 have both flags 0, and beat 17 has ``qz_last`` = 1 and
 ``qz_first`` = 0. Only a well-formed group gives a result. Every other
 sequence is dropped, with the result below, and sets the sticky status bit
-``malformed``.
+``malformed``. Where a beat fits two rows below, the first row decides
+(beat 17 with ``qz_first`` = 1 opens a new group).
 
 .. list-table::
    :header-rows: 1
@@ -474,8 +475,9 @@ accepted; beats sampled earlier are ignored. For the ring, let E be the
 first ``ring_clk`` edge that samples ``ring_rst_n`` high. A ring word
 sampled at edge E + 2 or later is forwarded and acted on; earlier words are
 dropped. Probability writes and commands also need the core out of reset:
-they are taken from the second ``ring_clk`` edge after the first
-``ring_clk`` edge that samples ``rst_n`` high.
+a write or command is acted on when it is sampled at the second
+``ring_clk`` edge after the first ``ring_clk`` edge that samples ``rst_n``
+high, or later.
 
 Both resets together behave as each alone, and the block is ready once the
 later of the two has ended as above.
