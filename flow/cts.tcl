@@ -1,0 +1,36 @@
+set previous_stage place
+source [file join [file dirname [info script]] setup.tcl]
+
+# CLOCK TREES
+estimate_parasitics -placement
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
+  -max_skew 40 -max_slew 60 -apply_ndr none
+
+# PORT BUDGETS ON THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# TIMING REPAIR
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 0
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_check_types -max_delay -corner ss
+report_check_types -min_delay -corner ss
+report_check_types -min_delay -corner ff
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+report_tns -max
+
+write_stage cts
