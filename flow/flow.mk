@@ -67,3 +67,77 @@ check-floorplan-selftest: $(LAYOUT_DIR)/place.odb
 		echo "check-floorplan-selftest: a moved ring pin passed the check"; exit 1; \
 	fi
 	grep "^FAIL" $(LAYOUT_DIR)/selftest.log
+
+# CLOCK TREE, ROUTING AND FINISH
+.PHONY: cts route final gds handoff
+
+cts: $(LAYOUT_DIR)/cts.odb
+route: $(LAYOUT_DIR)/route.odb
+final: $(LAYOUT_DIR)/final.odb
+gds: $(LAYOUT_DIR)/final.gds
+
+$(LAYOUT_DIR)/cts.odb: flow/cts.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_COMMON)
+	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/cts.tcl > $(LAYOUT_DIR)/cts.log 2>&1 || { tail -20 $(LAYOUT_DIR)/cts.log; exit 1; }
+
+$(LAYOUT_DIR)/route.odb: flow/route.tcl $(LAYOUT_DIR)/cts.odb $(LAYOUT_COMMON)
+	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/route.tcl > $(LAYOUT_DIR)/route.log 2>&1 || { tail -20 $(LAYOUT_DIR)/route.log; exit 1; }
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/trellis_optimizer.lef &: \
+		flow/finish.tcl $(LAYOUT_DIR)/route.odb $(LAYOUT_COMMON)
+	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1 || { tail -20 $(LAYOUT_DIR)/finish.log; exit 1; }
+
+$(LAYOUT_DIR)/final.gds: flow/gds.py $(LAYOUT_DIR)/final.def
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(LAYOUT_DIR)/final.def GDS_FILE=$@ \
+		python3 flow/gds.py > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; rm -f $@; exit 1; }
+
+# HAND-OFF VIEWS
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+	SDC_DIR=constraints THREADS=$(LAYOUT_THREADS)
+
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/trellis_optimizer,.gds .lef .v .def .pins) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/trellis_optimizer_$(corner).lib $(HANDOFF_DIR)/trellis_optimizer_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/trellis_optimizer_$(mode)_$(corner).sdc))
+
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF_DIR)/trellis_optimizer.gds: $(LAYOUT_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/trellis_optimizer.lef: $(LAYOUT_DIR)/trellis_optimizer.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/trellis_optimizer.v: $(LAYOUT_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/trellis_optimizer.def: $(LAYOUT_DIR)/final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/trellis_optimizer.pins: flow/pin_order.py $(LAYOUT_DIR)/final.def
+	@mkdir -p $(@D)
+	python3 flow/pin_order.py $(LAYOUT_DIR)/final.def $@
+
+# The Liberty views are those that the view check compares, one corner a
+# session from constraints without the driving cell
+$(HANDOFF_DIR)/trellis_optimizer_%.lib: $(LAYOUT_DIR)/final.def
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory $(VIEWS_DIR)/trellis_optimizer_$*.lib
+	cp $(VIEWS_DIR)/trellis_optimizer_$*.lib $@
+
+$(HANDOFF_DIR)/trellis_optimizer_%.spef: flow/views.tcl $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(@D)
+	$(HANDOFF_ENV) VIEW_CORNER=$* VIEW_MODE= $(PNR) -exit -no_init flow/views.tcl > $(HANDOFF_DIR)/spef_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/spef_$*.log; exit 1; }
+
+define mode_sdc
+$(HANDOFF_DIR)/trellis_optimizer_$(1)_$(2).sdc: $(HANDOFF_DIR)/trellis_optimizer_$(2).spef $(wildcard constraints/*.sdc)
+	$$(HANDOFF_ENV) VIEW_CORNER=$(2) VIEW_MODE=$(1) $$(PNR) -exit -no_init flow/views.tcl > $(HANDOFF_DIR)/sdc_$(1)_$(2).log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/sdc_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call mode_sdc,$(mode),$(corner)))))
