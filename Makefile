@@ -23,7 +23,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: model cases sim lint synth eqcheck eqcheck-place signoff-early ci clean FORCE
+.PHONY: model cases sim lint synth eqcheck eqcheck-place signoff-early signoff ci clean FORCE
 
 # CONTENT STAMPS
 # A stamp holds a hash of a stage's command and of its inputs' contents, and
@@ -127,6 +127,17 @@ $(EQUIV_DIR)/place.pass: $(EQUIV_DIR)/place.sha $(LAYOUT_DIR)/place.v
 # SIGN-OFF
 signoff-early: $(LAYOUT_DIR)/place.odb
 	signoff run signoff/$(TOP).toml --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff_early
+
+# The whole sign-off rebuilds every stage whose inputs changed, from
+# synthesis to the hand-off views, then runs the sign-off command and the
+# project's own checks. Both always run, and the target fails if either did.
+SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
+
+signoff: handoff
+	@status=0; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 ci:
 	$(MAKE) --no-print-directory lint
