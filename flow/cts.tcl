@@ -1,6 +1,28 @@
 set previous_stage place
 source [file join [file dirname [info script]] setup.tcl]
 
+# INPUT BUFFERS
+# An input that reaches logic directly, such as a reset into its
+# synchronizer, gets a buffer of its own at the port
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $name in {clk ring_clk} || $net eq "NULL"} {
+    continue
+  }
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {$unbuffered} {
+    set base [regsub -all {\W} $name _]
+    insert_buffer -net $name -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name ${base}_port -net_name ${base}_port
+    puts "Input buffer on $name"
+  }
+}
+
 # CLOCK TREES
 estimate_parasitics -placement
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
