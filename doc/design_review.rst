@@ -26,9 +26,9 @@ fixed.
      - high
      - Path metrics and Z are 29 bits, exact and never saturated inside the
        search. Only the reported cost saturates.
-     - test=directed with each d(0) saturated and each L at 2 or less (a
+     - test=cases (directed case lists) with each d(0) saturated and each L at 2 or less (a
        reciprocal of 1), so that end of block stays allowed under C1's rule.
-       test=random with full-range coefficients and multipliers.
+       test=cases with the random case list with full-range coefficients and multipliers.
    * - R2
      - Rate fields of 12 bits capped token costs at 4095, while a path of
        seven branches reaches 14,336. With VP8's default probabilities 309 of
@@ -38,7 +38,7 @@ fixed.
      - Token costs are 13 bits and saturate at 8191, giving 468-bit rows.
        Context 0 away from the plane's first band is measured from the node
        below end of block, since it only follows a ZERO token.
-     - test=directed with probabilities that give token costs over 4095 and
+     - test=cases (directed case lists) with probabilities that give token costs over 4095 and
        one that saturates at 8191.
    * - R3
      - ``ring_clk`` and ``ring_rst_n`` were placed on the west edge. In the
@@ -110,7 +110,7 @@ fixed.
        table, giving X in simulation and undefined results in the model.
      - low
      - A probability of 0 is taken as 1, in the model and the RTL.
-     - test=directed with a probability of 0.
+     - test=cases (directed case lists) with a probability of 0.
    * - R11
      - Ring budgets of 2.25 ns each way leave 2.75 ns inside an instance, and
        two abutted instances could together use 5.5 ns of the 5 ns period.
@@ -128,7 +128,7 @@ fixed.
      - high
      - End of block at position i is allowed only where every rounded level
        from i to 15 is 2 or less.
-     - test=directed with this case, and test=random against the model.
+     - test=cases (directed case lists) with this case, and test=cases with the random case list against the model.
    * - C2
      - The rule of choosing the lane count nearest 50,000 placed cells would
        pick three lanes, which need two passes a group and miss the
@@ -160,7 +160,7 @@ fixed.
        edge that samples the open group's last beat, and every later beat 0
        uses the new half.
      - test=swap with swaps sent with and without a group open, and
-       test=malformed with a swap while a group that is then dropped is
+       test=framing with a swap while a group that is then dropped is
        open.
 
 Checked and found sound
