@@ -56,3 +56,49 @@ input_ns = [0.0, 0.445]
 [[timing.port]]
 name = ["tp_*", "scan_out*"]
 output_ns = [0.0, 0.555]
+
+# CROSSINGS
+# Each reset input enters both domains through its own two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core_sync.meta_q", "u_rst_ring_sync.meta_q"]
+modes = ["func"]
+reason = "rst_n is asynchronous and is synchronized into clk and ring_clk before it acts as a synchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst_core_sync.meta_q", "u_ring_rst_ring_sync.meta_q"]
+modes = ["func"]
+reason = "ring_rst_n is asynchronous and is synchronized into clk and ring_clk before it acts as a synchronous reset"
+
+# In shift mode the tester holds both resets and only the chains move
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "the reset inputs are held static by the tester while scan_en is 1, and the synchronizer flops are shifted as ordinary chain stages"
+
+# Ring bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.u_fifo.write_gray_q", "u_ring_bridge.u_fifo.read_gray_q"]
+reason = "Gray-coded FIFO pointers, of which one bit changes per push or pop, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.u_status.request_q", "u_ring_bridge.u_status.acknowledge_q"]
+reason = "toggle request and acknowledge of the status handshake, one bit each way through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.u_fifo.gen_entry[*].data_q"]
+to = ["u_ring_bridge.u_fifo.read_data"]
+reason = "a FIFO entry is read only once the synchronized write pointer shows it, at least two read clocks after it was written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.u_status.held_q"]
+to = ["u_ring_bridge.u_status.destination_data"]
+reason = "the held status word changes only with the request toggle and is loaded when the synchronized request differs from the acknowledge"
