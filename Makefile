@@ -131,11 +131,13 @@ signoff-early: $(LAYOUT_DIR)/place.odb
 # The whole sign-off rebuilds every stage whose inputs changed, from
 # synthesis to the hand-off views, then runs the sign-off command and the
 # project's own checks. Both always run, and the target fails if either did.
+# SIGNOFF_ARGS passes options to the sign-off command (--record renews the
+# figures in runs/signoff.csv).
 SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
 
 signoff: handoff
 	@status=0; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

@@ -23,7 +23,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.16 -pitch 11.52 -offse
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Seven rows of cuts keep each M6 landing under the layer's 0.64 um width
+# limit, which a stack as tall as the M8 strap breaks
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
