@@ -1,3 +1,5 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2,cells,note
 r01_first_synthesis,2026-12-25,e9eb17e,synthesis,0.002,0.000,,,,12531,58840,first whole synthesis at SS; slack by the synthesis layout estimate; ideal-clock slack -0.171
 r02_first_placement,2026-12-25,2df225e,global route,0.021,0.000,-0.006,1,,13457,61262,placed at 54.9% with scan flops; setup 0.042 after placement; hold before repair
+r03_clock_tree_and_route,2026-12-25,72932c0,route,0.025,0.000,0.010,0,0,13767,64382,trees at 170 ps insertion and 27 ps skew (SS); extracted slack from the flow; router clean
+r04_first_signoff,2026-12-25,8567178,sign-off,0.045,0.000,0.010,0,166,13766,64245,whole run failed crossings (unlisted) and drc (M6.W.2 on supply stacks); port buffers added after the timing run

@@ -73,13 +73,6 @@ to = ["u_ring_rst_core_sync.meta_q", "u_ring_rst_ring_sync.meta_q"]
 modes = ["func"]
 reason = "ring_rst_n is asynchronous and is synchronized into clk and ring_clk before it acts as a synchronous reset"
 
-# In shift mode the tester holds both resets and only the chains move
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "the reset inputs are held static by the tester while scan_en is 1, and the synchronizer flops are shifted as ordinary chain stages"
-
 # Ring bridge
 [[crossing]]
 scheme = "synchroniser"
