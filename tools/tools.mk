@@ -26,6 +26,9 @@ netlist_sim_command = $(SIM) sim -nospecify -f $(1) --top $(2) --threads $(THREA
 equiv_command = THREADS=$(THREADS) TOP=$(TOP) LIBS="$(strip $(SS_CELL_LIBS) $(MACRO_LIBS))" RTL_FILES="$(RTL_FILES)" \
 	SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh $(1) $(2) $(3)
 
+# Options of the layout tool's own, which the stage scripts read from a hook
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # Arguments: placed DEF, Verilog netlist
 def_netlist_command = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DEF_FILE=$(1) NETLIST_FILE=$(2) \
 	$(PNR) -exit -no_init tools/def_netlist.tcl
