@@ -26,8 +26,8 @@ foreach bterm [$block getBTerms] {
 # CLOCK TREES
 estimate_parasitics -placement
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
-  -max_skew 40 -max_slew 60 -apply_ndr none
+source $::env(LAYOUT_HOOKS)
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers -apply_ndr none {*}$clock_tree_bounds
 
 # PORT BUDGETS ON THE TREE
 set ::clock_tree_built 1

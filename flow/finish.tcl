@@ -17,7 +17,7 @@ check_placement -verbose
 # ROUTING CHECK
 # Decaps were added after routing, so the router's checker runs once more on
 # the filled layout
-detailed_route -check_only -output_drc $layout_dir/final_drc.rpt
+drt::check_drc -output_file $layout_dir/final_drc.rpt
 check_antennas -verbose
 
 # OUTPUTS
@@ -28,7 +28,9 @@ write_abstract_lef -bloat_occupied_layers $layout_dir/$design.lef
 
 # EXTRACTED TIMING
 define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/final.spef
+read_spef $layout_dir/final.spef
 report_design_area
 report_check_types -max_delay -corner ss
 report_check_types -min_delay -corner ss

@@ -76,8 +76,8 @@ route: $(LAYOUT_DIR)/route.odb
 final: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 
-$(LAYOUT_DIR)/cts.odb: flow/cts.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_COMMON)
-	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/cts.tcl > $(LAYOUT_DIR)/cts.log 2>&1 || { tail -20 $(LAYOUT_DIR)/cts.log; exit 1; }
+$(LAYOUT_DIR)/cts.odb: flow/cts.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_COMMON) $(LAYOUT_HOOKS)
+	$(LAYOUT_ENV) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) -exit -no_init flow/cts.tcl > $(LAYOUT_DIR)/cts.log 2>&1 || { tail -20 $(LAYOUT_DIR)/cts.log; exit 1; }
 
 $(LAYOUT_DIR)/route.odb: flow/route.tcl $(LAYOUT_DIR)/cts.odb $(LAYOUT_COMMON)
 	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/route.tcl > $(LAYOUT_DIR)/route.log 2>&1 || { tail -20 $(LAYOUT_DIR)/route.log; exit 1; }

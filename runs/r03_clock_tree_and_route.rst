@@ -17,16 +17,17 @@ repair sized 9,956 cells against the wrong arrivals. The routing and
 finishing stages now set the flag before they read the constraints, so
 every stage after the tree times propagated clocks.
 
-The extracted timing in the finishing stage first showed no wires at all.
-The extraction has to hand its result to the timer (``-for_timing``), which
-the stage now does.
+The extracted timing in the finishing stage first showed no wires at all,
+because the extraction does not reach the timer by itself. The stage now
+writes the SPEF and reads it back.
 
 .. code-block:: text
 
-   CTS-0901  Latency 221.5 - 241.0 ps, skew 19.5 ps, largest slew at a register 57.6 ps
-   RSZ-0032  Inserted 2098 hold buffers.
-   GRT-0096  Total  2641212  595678  22.55%
-   DRT-0199  Number of violations = 0.
+   FIGURE clock_insertion_ps_clk_ss 169.6
+   FIGURE clock_skew_ps_clk_ss 26.8
+   FIGURE clock_insertion_ps_ring_clk_ss 146.9
+   FIGURE clock_skew_ps_ring_clk_ss 16.1
+   PASS clock insertion and skew at ss
 
 Results
 -------
