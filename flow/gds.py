@@ -66,5 +66,8 @@ labels = sum(1 for index in layout.layer_indexes()
              if layout.get_info(index).datatype == 2 for _ in top.shapes(index).each())
 print(f"gds: {merged} cell layouts merged, {len(masters) - merged} left empty, {labels} port labels")
 
-layout.write(gds_file)
+# No timestamps, so that the same DEF always gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"gds: wrote {gds_file}")
