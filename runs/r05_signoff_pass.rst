@@ -66,6 +66,9 @@ What failed or went unchecked:
   whose ``set_max_delay -ignore_clock_latency`` bound the view cannot
   carry, and the hold of every output, which the view gives 15 to 35 ps
   more slack than the block.
-- The DRC deck ran on 56 of the die's 280 windows.
+- The DRC deck runs on 56 of the die's 280 windows. After the GDS was
+  written without timestamps, LVS and DRC passed again on it, and DRC also
+  passed on a second draw of windows (``--seed 2``). The rest of the die is
+  unchecked.
 - The kit has no antenna rules, so no antenna check applies.
 - The macros' timing is their typical view only, derated by 10%.
