@@ -43,8 +43,8 @@ freeze-outline: $(LAYOUT_DIR)/floorplan.odb
 	cp $(LAYOUT_DIR)/outline.tcl $(LAYOUT_OUTLINE)
 
 # PICTURE
-layout-picture: $(LAYOUT_DIR)/place.odb
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LAYOUT_DIR)/place.def \
+layout-picture: $(LAYOUT_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LAYOUT_DIR)/final.def \
 		PICTURE_WIDTH=600 PICTURE_PNG=doc/layout.png $(OPENROAD) -exit -no_init flow/picture.tcl
 
 # FLOORPLAN CHECK

@@ -9,9 +9,12 @@ foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_64x64 fakeram7_128x64}
 }
 read_def $::env(PICTURE_DEF)
 
-# Metal is hidden, since the power grid would cover the cells
+# Signal metal shows; M1, the supply nets and the layers above M6 are hidden,
+# since the power grid would cover the cells and the wiring
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {M1 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
+lappend options -display_option [list Nets/Power false]
+lappend options -display_option [list Nets/Ground false]
 save_image {*}$options -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
