@@ -5,3 +5,4 @@ r03_clock_tree_and_route,2026-12-25,72932c0,route,0.025,0.000,0.010,0,0,13767,64
 r04_first_signoff,2026-12-25,8567178,sign-off,0.045,0.000,0.010,0,166,13766,64245,whole run failed crossings (unlisted) and drc (M6.W.2 on supply stacks); port buffers added after the timing run
 r05_signoff_pass,2026-12-25,dd4f790,sign-off,0.039,0.000,0.010,0,0,13766,65141,whole sign-off passed; own view check still fails (pending)
 r06_rtl_freeze,2026-12-25,506f968,freeze,,,,,,25973,,RTL frozen at 1f690a5; outline frozen; die 131.598 x 197.370 um
+r07_frozen_signoff,2026-12-25,506f968,sign-off,0.039,0.000,0.010,0,0,13735,65141,whole sign-off passed at the frozen outline; view check open
