@@ -23,7 +23,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: model cases sim lint synth eqcheck eqcheck-place signoff-early signoff ci clean FORCE
+.PHONY: model cases sim lint synth equiv equiv-place signoff-early signoff ci clean FORCE
 
 # CONTENT STAMPS
 # A stamp holds a hash of a stage's command and of its inputs' contents, and
@@ -98,11 +98,11 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@awk '$$1 == "SL" && $$3 + 0 > 35 { print "synth: SLVT cells above 35%"; exit 1 }' $(SYNTH_DIR)/vt.txt || { rm -f $@; exit 1; }
 
 # EQUIVALENCE
-EQUIV_DIR := $(BUILD)/eqcheck
+EQUIV_DIR := $(BUILD)/equiv
 
-eqcheck: $(EQUIV_DIR)/synth.pass
+equiv: $(EQUIV_DIR)/synth.pass
 
-eqcheck-place: $(EQUIV_DIR)/place.pass
+equiv-place: $(EQUIV_DIR)/place.pass
 
 $(EQUIV_DIR)/synth.sha: FORCE
 	$(call stamp,synth,$(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.sh)
@@ -147,7 +147,7 @@ ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory eqcheck-place
+	$(MAKE) --no-print-directory equiv-place
 	$(MAKE) --no-print-directory signoff-early
 	$(MAKE) --no-print-directory check-floorplan
 
