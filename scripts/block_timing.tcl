@@ -19,7 +19,8 @@ foreach macro $macro_masters {
 # inside a wrapper that has the block's own ports. The view is timed in
 # sta, since openroad links only cells that have a LEF.
 if {$task eq "model"} {
-  read_liberty $::env(VIEW_LIB)
+  read_liberty -max $::env(VIEW_LIB)
+  read_liberty -min $::env(VIEW_EARLY_LIB)
   read_verilog $::env(WRAPPER)
   link_design trellis_optimizer_wrapper
 } else {
@@ -106,7 +107,65 @@ if {$task eq "view"} {
   close $handle
 
   write_timing_model -library_name trellis_optimizer_$corner -cell_name trellis_optimizer $::env(VIEW_LIB)
-  puts "INFO wrote $::env(VIEW_LIB) and $::env(WRAPPER)"
+
+  # EARLY VIEW
+  # write_timing_model takes every clock-to-output arc from the late path, and
+  # an NLDM arc holds one figure. The kit's pin capacitance ranges make the
+  # early path faster, which the late view would hide from hold at the top.
+  # The early view, read with read_liberty -min, shifts each arc by the
+  # early minus late arrival at its port, taken without derates or port load
+  # as write_timing_model takes them.
+  unset_timing_derate
+  set_load 0 [all_outputs]
+  set shifts [dict create]
+  foreach port [all_outputs] {
+    foreach edge {rise fall} {
+      set arrivals {}
+      foreach delay {min max} {
+        foreach end [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 1] {
+          lappend arrivals [get_property [lindex [get_property $end points] end] arrival]
+        }
+      }
+      if {[llength $arrivals] == 2} {
+        dict set shifts [get_full_name $port] $edge [expr {[lindex $arrivals 0] - [lindex $arrivals 1]}]
+      }
+    }
+  }
+
+  set handle [open $::env(VIEW_LIB)]
+  set lines [split [read $handle] \n]
+  close $handle
+  set handle [open $::env(VIEW_EARLY_LIB) w]
+  set pin ""
+  set clocked 0
+  set edge ""
+  set shifted 0
+  foreach line $lines {
+    if {[regexp {^library \((\w+)\)} $line -> library]} {
+      set line "library (${library}_early) \{"
+    }
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {[regexp {timing_type : (\w+)} $line -> type]} {
+      set clocked [expr {$type in {rising_edge falling_edge}}]
+    }
+    if {[regexp {^\s*cell_(rise|fall)\(} $line -> edge] && !$clocked} {
+      set edge ""
+    }
+    if {$edge ne "" && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values tail]} {
+      if {![dict exists $shifts $pin $edge]} {
+        puts "FAIL no early arrival at $pin ($edge)"
+        exit 1
+      }
+      set shift [dict get $shifts $pin $edge]
+      set values [lmap value [split $values ,] {format %.5f [expr {$value + $shift}]}]
+      set line $head[join $values ,]$tail
+      set edge ""
+      incr shifted
+    }
+    puts $handle $line
+  }
+  close $handle
+  puts "INFO wrote $::env(VIEW_LIB), $::env(VIEW_EARLY_LIB) ($shifted clock-to-output tables shifted) and $::env(WRAPPER)"
   exit 0
 }
 

@@ -149,14 +149,17 @@ $(VIEW_SDC): $(SDC_FILES)
 	@mkdir -p $(@D)
 	for file in $(SDC_FILES); do sed '/^\s*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 
-views: $(foreach corner,$(CHECK_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+# Each corner has a late view for setup and an early view for hold, which a
+# timer reads with read_liberty -max and -min.
+views: $(foreach corner,$(CHECK_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner)_early.lib)
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_SDC) scripts/block_timing.tcl $(wildcard $(ROUTED_DEF))
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%_early.lib: $(VIEW_SDC) scripts/block_timing.tcl $(wildcard $(ROUTED_DEF))
 	@test -f $(ROUTED_DEF) || { echo "views: no routed DEF at $(ROUTED_DEF)"; exit 1; }
 	@mkdir -p $(@D)
-	TIMING_TASK=view CHECK_CORNER=$* CHECK_DEF=$(ROUTED_DEF) VIEW_LIB=$@ $(BLOCK_TIMING) \
+	TIMING_TASK=view CHECK_CORNER=$* CHECK_DEF=$(ROUTED_DEF) \
+		VIEW_LIB=$(VIEWS_DIR)/$(TOP)_$*.lib VIEW_EARLY_LIB=$(VIEWS_DIR)/$(TOP)_$*_early.lib $(BLOCK_TIMING) \
 		$(OPENROAD) -exit -no_init scripts/block_timing.tcl > $(VIEWS_DIR)/view_$*.log 2>&1 \
-		|| { tail -5 $(VIEWS_DIR)/view_$*.log; rm -f $@; exit 1; }
+		|| { tail -5 $(VIEWS_DIR)/view_$*.log; rm -f $(VIEWS_DIR)/$(TOP)_$*.lib $(VIEWS_DIR)/$(TOP)_$*_early.lib; exit 1; }
 
 check-views:
 	@test -f $(ROUTED_DEF) || { echo "check-views: no routed DEF at $(ROUTED_DEF)"; exit 1; }
@@ -166,7 +169,8 @@ check-views:
 		TIMING_TASK=block CHECK_CORNER=$$corner CHECK_DEF=$(ROUTED_DEF) PORT_TIMING=$(VIEWS_DIR)/block_$$corner.txt \
 			$(BLOCK_TIMING) $(OPENROAD) -exit -no_init scripts/block_timing.tcl > $(VIEWS_DIR)/block_$$corner.log 2>&1 \
 			|| { tail -5 $(VIEWS_DIR)/block_$$corner.log; failed=1; continue; }; \
-		TIMING_TASK=model CHECK_CORNER=$$corner VIEW_LIB=$(VIEWS_DIR)/$(TOP)_$$corner.lib PORT_TIMING=$(VIEWS_DIR)/model_$$corner.txt \
+		TIMING_TASK=model CHECK_CORNER=$$corner VIEW_LIB=$(VIEWS_DIR)/$(TOP)_$$corner.lib \
+			VIEW_EARLY_LIB=$(VIEWS_DIR)/$(TOP)_$${corner}_early.lib PORT_TIMING=$(VIEWS_DIR)/model_$$corner.txt \
 			$(BLOCK_TIMING) $(STA) -no_init -threads $(THREADS) -exit scripts/block_timing.tcl > $(VIEWS_DIR)/model_$$corner.log 2>&1 \
 			|| { tail -5 $(VIEWS_DIR)/model_$$corner.log; failed=1; continue; }; \
 		python3 scripts/compare_views.py $$corner $(VIEWS_DIR)/block_$$corner.txt $(VIEWS_DIR)/model_$$corner.txt || failed=1; \
@@ -180,14 +184,16 @@ VIEWS_TRIAL = $(CHECK_ENV) VIEW_SDC=$(VIEW_SDC) WRAPPER=$(VIEWS_TRIAL_DIR)/wrapp
 
 check-views-selftest: $(PLACED_DEF) $(VIEW_SDC)
 	@mkdir -p $(VIEWS_TRIAL_DIR)
-	TIMING_TASK=view CHECK_DEF=$< ALLOW_PLACEMENT_ESTIMATE=1 VIEW_LIB=$(VIEWS_TRIAL_DIR)/placed_tt.lib $(VIEWS_TRIAL) \
+	TIMING_TASK=view CHECK_DEF=$< ALLOW_PLACEMENT_ESTIMATE=1 VIEW_LIB=$(VIEWS_TRIAL_DIR)/placed_tt.lib \
+		VIEW_EARLY_LIB=$(VIEWS_TRIAL_DIR)/early_tt.lib $(VIEWS_TRIAL) \
 		$(OPENROAD) -exit -no_init scripts/block_timing.tcl > $(VIEWS_TRIAL_DIR)/view.log 2>&1 \
 		|| { tail -5 $(VIEWS_TRIAL_DIR)/view.log; exit 1; }
 	awk '/timing_type : setup_rising/ && !done {edit = 2; done = 1} \
 		edit && /values\(/ {match($$0, /-?[0-9.]+/); $$0 = substr($$0, 1, RSTART - 1) sprintf("%.5f", substr($$0, RSTART, RLENGTH) + 20) substr($$0, RSTART + RLENGTH); edit--} {print}' \
 		$(VIEWS_TRIAL_DIR)/placed_tt.lib > $(VIEWS_TRIAL_DIR)/shifted_tt.lib
 	for view in placed shifted; do \
-		TIMING_TASK=model VIEW_LIB=$(VIEWS_TRIAL_DIR)/$${view}_tt.lib PORT_TIMING=$(VIEWS_TRIAL_DIR)/$$view.txt $(VIEWS_TRIAL) \
+		TIMING_TASK=model VIEW_LIB=$(VIEWS_TRIAL_DIR)/$${view}_tt.lib VIEW_EARLY_LIB=$(VIEWS_TRIAL_DIR)/early_tt.lib \
+			PORT_TIMING=$(VIEWS_TRIAL_DIR)/$$view.txt $(VIEWS_TRIAL) \
 			$(STA) -no_init -threads $(THREADS) -exit scripts/block_timing.tcl > $(VIEWS_TRIAL_DIR)/$$view.log 2>&1 \
 			|| { tail -5 $(VIEWS_TRIAL_DIR)/$$view.log; exit 1; }; \
 	done
