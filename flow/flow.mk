@@ -98,7 +98,8 @@ HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=
 	SDC_DIR=constraints THREADS=$(LAYOUT_THREADS)
 
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/trellis_optimizer,.gds .lef .v .def .pins) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/trellis_optimizer_$(corner).lib $(HANDOFF_DIR)/trellis_optimizer_$(corner).spef) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/trellis_optimizer_$(corner).lib \
+		$(HANDOFF_DIR)/trellis_optimizer_$(corner)_early.lib $(HANDOFF_DIR)/trellis_optimizer_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/trellis_optimizer_$(mode)_$(corner).sdc))
 
 handoff: $(HANDOFF_FILES)
@@ -124,11 +125,17 @@ $(HANDOFF_DIR)/trellis_optimizer.pins: flow/pin_order.py $(LAYOUT_DIR)/final.def
 	python3 flow/pin_order.py $(LAYOUT_DIR)/final.def $@
 
 # The Liberty views are those that the view check compares, one corner a
-# session from constraints without the driving cell
+# session from constraints without the driving cell. The early view carries
+# the clock-to-output arcs for hold.
 $(HANDOFF_DIR)/trellis_optimizer_%.lib: $(LAYOUT_DIR)/final.def
 	@mkdir -p $(@D)
 	$(MAKE) --no-print-directory $(VIEWS_DIR)/trellis_optimizer_$*.lib
 	cp $(VIEWS_DIR)/trellis_optimizer_$*.lib $@
+
+$(HANDOFF_DIR)/trellis_optimizer_%_early.lib: $(LAYOUT_DIR)/final.def
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory $(VIEWS_DIR)/trellis_optimizer_$*_early.lib
+	cp $(VIEWS_DIR)/trellis_optimizer_$*_early.lib $@
 
 $(HANDOFF_DIR)/trellis_optimizer_%.spef: flow/views.tcl $(LAYOUT_DIR)/final.odb
 	@mkdir -p $(@D)
