@@ -47,6 +47,29 @@ if {$task ne "view"} {
   unset_timing_derate
 }
 
+# ASYNCHRONOUS INPUTS
+# The reset inputs are bounded with -ignore_clock_latency, but a view holds
+# them as setup arcs against its clock pin, with the synchronizers' clock
+# latency folded in, and no timer can take that latency out again. Both sides
+# re-issue such bounds with the latency counted, so that they compare the
+# same quantity.
+set async_inputs {}
+if {$task ne "view"} {
+  set sdc_copy [file rootname $::env(PORT_TIMING)].sdc
+  write_sdc -no_timestamp $sdc_copy
+  set handle [open $sdc_copy]
+  set commands [split [string map [list "\\\n" ""] [read $handle]] \n]
+  close $handle
+  foreach command $commands {
+    if {[string match "set_max_delay -ignore_clock_latency*-from*get_ports*" $command]} {
+      eval [string map {-ignore_clock_latency ""} $command]
+      lappend async_inputs {*}[regexp -all -inline -- {get_ports \{([^\}]+)\}} $command]
+    }
+  }
+  set async_inputs [lsort -unique [lmap {match name} $async_inputs {set name}]]
+  puts "INFO $corner: bounds that ignore clock latency counted with it from [join $async_inputs {, }]"
+}
+
 # PARASITICS
 if {$task ne "model"} {
   set routed_nets 0
@@ -176,7 +199,11 @@ set handle [open $::env(PORT_TIMING) w]
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   set name [get_full_name $port]
   set direction [get_property $port direction]
-  foreach {check delay} {setup max hold min} {
+  set checks {setup max hold min}
+  if {$name in $async_inputs} {
+    set checks {async_setup max}
+  }
+  foreach {check delay} $checks {
     if {$direction eq "input"} {
       set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 1]
     } else {

@@ -35,7 +35,10 @@ def main():
     worst = 0.0
     for key in sorted(set(block) | set(model)):
         port, direction, check = key
-        label = f"{port} {check} ({'input' if direction == 'input' else 'clock to output'})"
+        if check == "async_setup":
+            label = f"{port} setup (asynchronous input, clock latency counted)"
+        else:
+            label = f"{port} {check} ({'input' if direction == 'input' else 'clock to output'})"
         if key not in model:
             failures.append(f"{label}: timed in the block, missing from the view")
             continue
@@ -48,6 +51,11 @@ def main():
             failures.append(f"{label}: view slack {model[key]:.1f} ps, block {block[key]:.1f} ps")
 
     print(f"INFO {args.corner}: {len(block)} port checks in the block, {len(model)} in the view")
+    async_inputs = sorted({port for port, _, check in block if check == "async_setup"})
+    if async_inputs:
+        print(f"INFO {args.corner}: {', '.join(async_inputs)} are compared as setup against the clock pin "
+              "with the synchronizers' clock latency counted on both sides, since a view cannot "
+              "ignore the latency inside it as the block's bound does")
     print(f"FIGURE views_port_difference_ps_{args.corner} {worst:.1f}")
     for line in failures[:30]:
         print(f"FAIL {args.corner}: {line}")
