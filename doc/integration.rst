@@ -49,7 +49,12 @@ figures.
 
 Both reset inputs are asynchronous and are synchronized inside the block.
 Each must be held low for at least 25 ns with both clocks running (the
-interface note, section Resets).
+interface note, section Resets). The block times each one by a maximum
+delay of one ``clk`` period into its first synchronizer stage. The Liberty
+views hold them as setup arcs with the synchronizers' clock latency already
+counted, so the chip must bound them with that latency counted too. Bounding
+them with ``-ignore_clock_latency`` against the views reads 74 to 112 ps
+optimistic.
 
 Each instance has eight scan chains, ``scan_in[n]`` to ``scan_out[n]``.
 Chains 0 to 6 are in the ``clk`` domain and chain 7 in the ``ring_clk``
@@ -80,14 +85,20 @@ Hand-off views
    * - LEF abstract
      - outline, pins, power straps and routing obstructions
    * - Liberty
-     - SS, TT and FF, with port timing within 10 ps of the signed-off block
+     - two files at each of SS, TT and FF: the late view
+       (``trellis_optimizer_ss.lib``) and the early view
+       (``trellis_optimizer_ss_early.lib``), read with ``read_liberty -max``
+       and ``-min``, with port timing within 10 ps of the signed-off block
        at each corner
    * - netlist
      - the routed Verilog netlist with scan stitched
    * - SPEF
      - parasitics of the routed block at each corner
+   * - DEF
+     - the routed layout
    * - SDC
-     - one file for each mode, functional and scan shift
+     - one file for each mode, functional and scan shift, and each mode
+       written flat at each corner
    * - pin-order file
      - the side and order of each pin
 
