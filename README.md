@@ -13,8 +13,8 @@ placed four times side by side in an encoder SoC.
 
 ## Targets and results
 
-Figures come from the whole sign-off run r07 (`make signoff` at commit
-`506f968`, the frozen outline), recorded in runs/r07_frozen_signoff.rst,
+Figures come from the whole sign-off run r08 (`make signoff` from a clean
+checkout of commit `da66101`), recorded in runs/r08_clean_signoff.rst,
 unless a row names another source. SS is 0.63 V and 100 C, with 5% OCV.
 
 | Target | Limit | Measured |
@@ -36,25 +36,24 @@ unless a row names another source. SS is 0.63 V and 100 C, with 5% OCV.
 | results | bit-exact to the C model | 12 bench runs pass, 962 groups of test cases |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% lines, 99.6% branches; 93% and 85% caught |
 | cells | about 50,000 planned at 100,000 in the limits | 58,508 synthesized, 65,141 placed |
-| Liberty views at SS, TT, FF | port timing within 10 ps of the block | open: up to 111.6 ps at SS (own check) |
+| Liberty views at SS, TT, FF | port timing within 10 ps of the block | 5.1 / 3.2 / 2.2 ps (own check, early and late view a corner) |
 | power (workload, SS libraries) | | 34.7 mW |
 
 ## Status
 
-- `signoff run` gives SIGNOFF PASS on the whole block (r07). The design is
-  not yet signed off as a whole, because one of the project's own checks
-  still fails: the Liberty views of the block differ from the block's own
-  port timing by more than 10 ps (signoff/pending has the figure and
-  cause).
+- Signed off: `make signoff` from a clean checkout gives SIGNOFF PASS on
+  the whole block, and every one of the project's own checks passes (r08).
+  signoff/pending is empty. The lock check passed in the work tree (r07).
 - The RTL is frozen at commit `1f690a5`, and the outline at commit
   `506f968` (runs/r06_rtl_freeze.rst).
 - The block is one level, so flat timing across a hierarchy does not apply.
 - The macros are timed from their typical-only views with a 10% derate, so
   every figure that passes through a macro is an estimate.
-- The sign-off DRC deck checks a draw of 56 of the die's 280 windows a run.
-  The kit has no antenna rules.
-- Weaknesses found by the bench and the mutant runs are listed in
-  tb/README.rst.
+- Hold at FF is +9.5 ps, thin against what a flat chip-level run may lose.
+- The sign-off DRC deck checks a draw of 56 of the die's 280 windows a run
+  (two draws passed). The kit has no antenna rules.
+- Mutant survivors that no test at the ports can see, and other weaknesses
+  of the bench, are listed in tb/README.rst.
 
 ## Using the repository
 
@@ -75,6 +74,6 @@ Verilator and the ASAP7 platform of OpenROAD-flow-scripts.
 | `make ci` | the test command: lint, the model's check, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, the flow through placement, equivalence of the placed netlist, early sign-off on the placed DEF, and the floorplan check |
 | `make signoff` | every stage from synthesis to GDS and the hand-off views, the whole `signoff run`, and the project's own checks |
 | `make checks` | the project's own checks (four-state reset simulation, SLVT share, clock insertion and skew, M7, abutment, Liberty views, scan shift) |
-| `make handoff` | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin-order file |
+| `make handoff` | GDS, LEF abstract, early and late Liberty at SS, TT and FF, netlist, DEF, SPEF, SDC of each mode (and flat at each corner), pin-order file |
 
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`.
