@@ -676,10 +676,26 @@ core area at the floorplan, with scan flip-flops in.
      - 6
      - 4,770
 
-With about 7,500 um2 of standard cells (estimate, from the size below) the
-core needs (7,500 + 4,770) / 0.54 = 22,700 um2, which gives a core of about
-123 x 185 um. The outline is fixed at RTL freeze, which has not happened
-yet, and these figures will be redone from the synthesized area then.
+The plan estimated about 7,500 um2 of standard cells, which gave a core of
+about 123 x 185 um. At RTL freeze the synthesized netlist with its flops
+swapped for scan flops had 8,386.5 um2 of cells, and the taps add 88.9 um2,
+so the core is (8,386.5 + 88.9 + 4,770.8) / 0.54 = 24,571 um2, or
+127.278 x 193.050 um on the site and row grid. A margin of 2.16 um on every
+side gives a die of 131.598 x 197.370 um (25,973 um2, aspect 1.4998). The
+outline is frozen in ``flow/outline.tcl``.
+
+Channels, from the frozen floorplan:
+
+- the west column stands flush with the core's west edge, the probability
+  store above the two rate tables, with 4.32 um between macros and 144.2 um
+  of height in all
+- every macro has a 1.08 um halo, and every macro edge without pins a hard
+  channel of 4.32 um free of logic
+- the mouth between the two rate tables has a 5.4 um soft blockage
+- the survivor macros stand 17.28 um above the south edge, under lanes 0
+  and 1 and lanes 2 and 3, their pins facing each other
+- the ring pins lie on M4 below the west column, from y = 2.4 to 14.8 um at
+  a 0.384 um pitch, so that they face logic and never a macro
 
 The data flow runs north to south and the rate row runs west to east:
 
