@@ -378,7 +378,10 @@ Commands
 
 Commands are taken in the order received and never stall the bridge. A
 clear acts at once. A build or swap that must wait is held until it can
-act, and a later build waits behind an earlier swap. A build starts once no group in
+act, and a later build waits behind an earlier swap. At most eight builds
+and swaps may wait at once. The block does not guard against a ninth, so
+software sends a new build or swap only while fewer than eight of its
+commands are pending. A build starts once no group in
 flight reads the next-frame half, and runs in the rate tables' free cycles
 (two of every 18 while groups stream, every cycle otherwise). A swap waits
 for any earlier build to finish. It then takes effect at once if no group
