@@ -52,9 +52,11 @@ set_output_delay {*}$ring_outside -max 2250 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
 
 # CROSSINGS
-# The bridge passes words from ring to core through a Gray-pointer FIFO and the
-# status back by a handshake. Bound both directions to one core period so that
-# the Gray bits cannot skew apart by a cycle.
+# The bridge passes words from ring to core through a Gray-pointer FIFO and
+# the status back by a toggle handshake. A FIFO entry and the held status word
+# are sampled at least two destination cycles after the pointer or toggle that
+# announces them, so one core period bounds them with room to spare. The
+# functional mode bounds the pointers and toggles themselves more tightly.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The two clocks have no fixed phase, so hold across them is left to the synchronizers.

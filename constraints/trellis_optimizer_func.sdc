@@ -11,3 +11,17 @@ set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] trellis_optimizer_common.sdc]
+
+# CROSSINGS
+# The read pointer can step on every core clock. Each pointer bit and each
+# handshake toggle must reach its synchronizer within half a core period,
+# clock latency counted, so that two steps one core cycle apart can never
+# arrive out of order and show a value the pointer never held.
+set_max_delay 555 -from [get_cells u_ring_bridge.u_fifo.read_gray_q*] \
+  -to [get_cells u_ring_bridge.u_fifo.u_read_pointer_sync.meta_q*]
+set_max_delay 555 -from [get_cells u_ring_bridge.u_fifo.write_gray_q*] \
+  -to [get_cells u_ring_bridge.u_fifo.u_write_pointer_sync.meta_q*]
+set_max_delay 555 -from [get_cells u_ring_bridge.u_status.request_q*] \
+  -to [get_cells u_ring_bridge.u_status.u_request_sync.meta_q*]
+set_max_delay 555 -from [get_cells u_ring_bridge.u_status.acknowledge_q*] \
+  -to [get_cells u_ring_bridge.u_status.u_acknowledge_sync.meta_q*]

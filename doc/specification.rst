@@ -624,10 +624,33 @@ synchronizers:
 - the pending bits live on the ring side. They are set when the node pushes
   a build or swap and cleared when ``build_done`` or ``swap_done`` comes back.
 
-The crossing paths are bounded by a maximum delay of one ``clk`` period
-(1.111 ns) with hold false paths. We do not declare the clocks asynchronous
-groups, because that would leave the Gray-coded bits free to skew by more
-than one cycle apart.
+Every crossing path has a maximum delay and no hold check. We do not declare
+the clocks asynchronous groups, because the order in which the bits of one
+pointer arrive must be bounded.
+
+The read pointer can step on two core edges in a row, 1.111 ns apart. A
+Gray pointer changes one bit a step, so the synchronizer can only sample a
+value the pointer never held when a bit of the later step arrives ahead of
+the bit of the earlier one. That takes a spread of more than 1.111 ns between
+the arrivals of two bits, each measured from its launching edge to the clock
+at its own synchronizer flop. We bound every pointer bit and both handshake
+toggles to 555 ps, half a core period, with the latency of both clocks
+counted, in the functional mode. The spread itself is measured on the routed
+block at every corner and must also stay below 555 ps, which leaves more
+than half a core period for the synchronizer flops' setup and hold windows. The write pointer and the
+toggles step at most once every two ring periods, and the same bound covers
+them with more room.
+
+A FIFO entry is written on the same ring edge as the pointer step that
+announces it. The step reaches the first synchronizer flop at the earliest
+on the next core edge, the second flop one core period later, and the read
+data register takes the entry one core period after that. The entry
+therefore has at least two core periods (2.222 ns) less the skew between the
+two trees, which is under 100 ps. Its bound of one core period (1.111 ns),
+with clock latency ignored, leaves more than a period of margin. The held
+status word changes only with the request toggle and is sampled at least two
+ring periods (10 ns) later, so the same bound covers it. In shift mode both
+clocks run at 100 MHz, and every crossing keeps the bound of 1.111 ns.
 
 Scan
 ----
@@ -640,6 +663,17 @@ flip-flops after the floorplan and stitched by location after a first global
 placement, and the seven core chains are balanced in length. The macros are
 not on a chain. Equivalence between the RTL and a netlist is checked with
 ``scan_en`` held at 0 and the scan outputs left out.
+
+The tester lowers ``scan_en`` one scan period ahead of the capture edge and
+raises it again before the next shift edge. Shift mode therefore leaves
+``scan_en`` free and times it at the scan clock against the flops' scan
+enables and the clock gates' test enables in both domains. Of the 10 ns scan
+period, 5 ns goes to the chip and the tester, counted from each domain's mean
+clock arrival, and the block's buffer tree takes the rest. Its hold budget is
+0 ns, so it may change at the clock edge. The functional mode holds
+``scan_en`` at 0. The layout repairs hold on the ``scan_en`` tree to the same
+budget, and the Liberty views carry its setup and hold arcs against both
+clock pins.
 
 Floorplan
 ---------
@@ -780,8 +814,12 @@ checked at FF.
      - 218 ps in the typical-only view, plus a 10% derate (240 ps)
    * - ACS recursion
      - one cycle: select, 29-bit add, four-way compare, select
-   * - ring to core crossings
-     - 1.111 ns maximum delay
+   * - Gray pointer bits and handshake toggles
+     - 555 ps maximum delay, clock latency counted
+   * - FIFO entries and the held status word
+     - 1.111 ns maximum delay, clock latency ignored
+   * - ``scan_en`` in shift mode
+     - 10 ns less 5 ns input delay, hold at 0 ns
    * - hold
      - 8 ps uncertainty
 

@@ -31,8 +31,7 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers -ap
 
 # PORT BUDGETS ON THE TREE
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_en]
+read_layout_constraints
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
@@ -40,7 +39,7 @@ report_clock_latency
 # TIMING REPAIR
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10 -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 
 # LEGALIZATION
 detailed_placement

@@ -18,7 +18,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10 -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

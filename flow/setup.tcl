@@ -41,11 +41,24 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # CONSTRAINTS
-read_sdc $::env(SDC_FILE)
 # The layout leaves scan_en free where the functional mode holds it at 0, so
-# that repairs also see the shift paths and the scan enable tree.
-unset_case_analysis [get_ports scan_en]
+# that repairs also see the shift paths and the scan enable tree. Its hold
+# budget is that of shift mode. Its setup has several nanoseconds to spare
+# at the scan clock and gets no budget here, where the clocks run at speed.
+proc read_layout_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival ring_clk] -min 0 -add_delay [get_ports scan_en]
+}
+read_layout_constraints
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# HOLD MARGIN
+# Repairs aim 20 ps above the hold bound. Routing and extraction take a few
+# picoseconds of it, and flat timing of abutted instances a few more, since
+# the chip drives the clock pins unlike the block's own constraints.
+set hold_margin 20
 
 # PARASITICS
 source $platform_dir/setRC.tcl

@@ -15,7 +15,8 @@ KIT_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 PLACED_DEF = $(LAYOUT_DIR)/place.def
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
-CHECKS := check-xprop check-slvt check-clocks check-m7 check-abutment check-views check-scan
+CHECKS := check-xprop check-slvt check-clocks check-m7 check-abutment check-views check-scan \
+	check-spread check-timing-excerpts
 
 .PHONY: checks checks-selftest views $(CHECKS) $(addsuffix -selftest,$(CHECKS))
 
@@ -140,14 +141,20 @@ check-abutment-selftest: $(PLACED_DEF)
 
 # LIBERTY VIEWS
 # Views and the port timing of the block are taken from an SDC without
-# set_driving_cell, whose cell would count into every arc of the view.
+# set_driving_cell, whose cell would count into every arc of the view. The
+# functional copy also leaves scan_en free at a zero budget, so that the views
+# carry its setup and hold arcs for the chip's shift mode. An arc depends on
+# neither the budget nor the period.
 VIEW_SDC_DIR := $(CHECKS_DIR)/views_sdc
 VIEW_SDC := $(VIEW_SDC_DIR)/$(notdir $(FUNC_SDC))
 BLOCK_TIMING = $(CHECK_ENV) VIEW_SDC=$(VIEW_SDC) WRAPPER=$(VIEWS_DIR)/wrapper.v
+SCAN_ENABLE_BUDGET = set_input_delay 0 -clock clk [get_ports scan_en]\nset_input_delay 0 -clock ring_clk -add_delay [get_ports scan_en]
 
 $(VIEW_SDC): $(SDC_FILES)
 	@mkdir -p $(@D)
 	for file in $(SDC_FILES); do sed '/^\s*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+	sed -i 's/^set_case_analysis 0 \[get_ports scan_en\]$$/$(SCAN_ENABLE_BUDGET)/' $@
+	@grep -q 'ring_clk -add_delay \[get_ports scan_en\]' $@ || { echo "views: scan_en is still held in $@"; rm -f $@; exit 1; }
 
 # Each corner has a late view for setup and an early view for hold, which a
 # timer reads with read_liberty -max and -min.
@@ -243,3 +250,48 @@ check-scan-selftest: $(SCAN_DIR)/cells.f $(PLACED_DEF)
 	awk '/\.SI\(/ && !done {sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); done = 1} {print}' \
 		$(SCAN_DIR)/selftest/placed.v > $(SCAN_DIR)/selftest/tied.v
 	$(call expect_failure,$(call scan_shift,$(SCAN_DIR)/selftest/tied.v,$(SCAN_DIR)/selftest),$(SCAN_DIR)/selftest/scan.log)
+
+# CROSSING SPREAD
+# The functional constraints bound each Gray pointer bit and handshake toggle
+# to half a core period, and the arrivals of one pointer's bits must spread
+# over less than that.
+SPREAD_DIR := $(CHECKS_DIR)/spread
+SPREAD = $(CHECK_ENV) CHECK_DEF=$(ROUTED_DEF) SPREAD_BOUND_PS=555 \
+	$(PNR) -exit -no_init scripts/crossing_spread.tcl
+
+check-spread:
+	@test -f $(ROUTED_DEF) || { echo "check-spread: no routed DEF at $(ROUTED_DEF)"; exit 1; }
+	@mkdir -p $(SPREAD_DIR)
+	@failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+		CHECK_CORNER=$$corner CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_$$corner.spef CHECK_SDC=$(FUNC_SDC) $(SPREAD) > $(SPREAD_DIR)/$$corner.log 2>&1 || failed=1; \
+		grep -h "^PASS\|^FAIL\|^FIGURE" $(SPREAD_DIR)/$$corner.log || { tail -5 $(SPREAD_DIR)/$$corner.log; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+# The same layout at TT with a heavy load on one read pointer bit
+check-spread-selftest:
+	@mkdir -p $(SPREAD_DIR)/selftest
+	sed '$$a set_load 300 [get_nets -of_objects [get_pins {u_ring_bridge.u_fifo.read_gray_q[1]*/QN}]]' \
+		$(FUNC_SDC) > $(SPREAD_DIR)/selftest/slow_bit.sdc
+	sed -i 's|\[file dirname \[info script\]\]|$(abspath $(dir $(FUNC_SDC)))|' $(SPREAD_DIR)/selftest/slow_bit.sdc
+	$(call expect_failure,CHECK_CORNER=tt CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_tt.spef CHECK_SDC=$(SPREAD_DIR)/selftest/slow_bit.sdc $(SPREAD),$(SPREAD_DIR)/selftest/spread.log)
+
+# TIMING EXCERPTS
+# Worst endpoints and paths by mode, and scan_en's slack in shift mode, read
+# from the sign-off run's timing reports for the run record
+SIGNOFF_TIMING ?= $(BUILD)/signoff/$(TOP)/timing
+EXCERPTS_DIR := $(CHECKS_DIR)/excerpts
+
+check-timing-excerpts:
+	@mkdir -p $(EXCERPTS_DIR)
+	@python3 scripts/timing_excerpts.py $(SIGNOFF_TIMING) > $(EXCERPTS_DIR)/timing.txt; \
+	status=$$?; grep -h "^FIGURE\|^FAIL\|^timing-excerpts" $(EXCERPTS_DIR)/timing.txt; exit $$status
+
+# A copy of the reports in which scan_en reaches no pin at FF
+check-timing-excerpts-selftest:
+	@test -d $(SIGNOFF_TIMING) || { echo "$@: no timing reports at $(SIGNOFF_TIMING)"; exit 1; }
+	@rm -rf $(EXCERPTS_DIR)/selftest && mkdir -p $(EXCERPTS_DIR)/selftest
+	cp -r $(SIGNOFF_TIMING)/func $(SIGNOFF_TIMING)/shift $(EXCERPTS_DIR)/selftest/
+	awk -F '\t' '!($$1 == "slack" && $$7 == "scan_en")' $(SIGNOFF_TIMING)/shift/FF/sta.tsv > $(EXCERPTS_DIR)/selftest/shift/FF/sta.tsv
+	$(call expect_failure,python3 scripts/timing_excerpts.py $(EXCERPTS_DIR)/selftest,$(EXCERPTS_DIR)/selftest/excerpts.log)

@@ -1,10 +1,13 @@
 include = "signoff/trellis_optimizer.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/trellis_optimizer.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]
@@ -57,20 +60,27 @@ input_ns = [0.0, 0.445]
 name = ["tp_*", "scan_out*"]
 output_ns = [0.0, 0.555]
 
+# Shift mode times scan_en at the scan clock, with half of the scan period for the chip and the tester
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
 # CROSSINGS
-# Each reset input enters both domains through its own two-flop synchronizer
+# Each reset input enters both domains through its own two-flop synchronizer.
+# Shift mode leaves scan_en free, so it sees these paths as well.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_core_sync.meta_q", "u_rst_ring_sync.meta_q"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "rst_n is asynchronous and is synchronized into clk and ring_clk before it acts as a synchronous reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_rst_core_sync.meta_q", "u_ring_rst_ring_sync.meta_q"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "ring_rst_n is asynchronous and is synchronized into clk and ring_clk before it acts as a synchronous reset"
 
 # Ring bridge
