@@ -22,6 +22,7 @@ LAYOUT_DIR := $(BUILD)/layout
 include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
+include scripts/abstract.mk
 
 .PHONY: model cases sim lint synth equiv equiv-place signoff-early signoff ci clean FORCE
 

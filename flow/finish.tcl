@@ -24,7 +24,6 @@ check_antennas -verbose
 # Written ahead of extraction, which would drop the router's patches
 write_stage final
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $layout_dir/final.v
-write_abstract_lef -bloat_occupied_layers $layout_dir/$design.lef
 
 # EXTRACTED TIMING
 define_process_corner -ext_model_index 0 X

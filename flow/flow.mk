@@ -69,11 +69,12 @@ check-floorplan-selftest: $(LAYOUT_DIR)/place.odb
 	grep "^FAIL" $(LAYOUT_DIR)/selftest.log
 
 # CLOCK TREE, ROUTING AND FINISH
-.PHONY: cts route final gds handoff
+.PHONY: cts route final abstract gds handoff
 
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
 final: $(LAYOUT_DIR)/final.odb
+abstract: $(LAYOUT_DIR)/trellis_optimizer.lef
 gds: $(LAYOUT_DIR)/final.gds
 
 $(LAYOUT_DIR)/cts.odb: flow/cts.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_COMMON) $(LAYOUT_HOOKS)
@@ -82,9 +83,14 @@ $(LAYOUT_DIR)/cts.odb: flow/cts.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_COMMON) $(L
 $(LAYOUT_DIR)/route.odb: flow/route.tcl $(LAYOUT_DIR)/cts.odb $(LAYOUT_COMMON)
 	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/route.tcl > $(LAYOUT_DIR)/route.log 2>&1 || { tail -20 $(LAYOUT_DIR)/route.log; exit 1; }
 
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/trellis_optimizer.lef &: \
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: \
 		flow/finish.tcl $(LAYOUT_DIR)/route.odb $(LAYOUT_COMMON)
 	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1 || { tail -20 $(LAYOUT_DIR)/finish.log; exit 1; }
+
+# The abstract opens M7 apart from the supply landings and the pin layers
+# around each pin
+$(LAYOUT_DIR)/trellis_optimizer.lef: flow/abstract.tcl $(LAYOUT_DIR)/final.odb
+	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/abstract.tcl > $(LAYOUT_DIR)/abstract.log 2>&1 || { tail -20 $(LAYOUT_DIR)/abstract.log; exit 1; }
 
 $(LAYOUT_DIR)/final.gds: flow/gds.py $(LAYOUT_DIR)/final.def
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(LAYOUT_DIR)/final.def GDS_FILE=$@ \
