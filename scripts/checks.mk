@@ -144,13 +144,15 @@ check-abutment-selftest: $(PLACED_DEF)
 # set_driving_cell, whose cell would count into every arc of the view. The
 # functional copy also leaves scan_en free at a zero budget, so that the views
 # carry its setup and hold arcs for the chip's shift mode. An arc depends on
-# neither the budget nor the period.
+# neither the budget nor the period. A port bound of one core period, clock
+# latency counted, takes the place of the crossing bound where the budget's
+# reference is the other clock, since a view cannot leave latency out.
 VIEW_SDC_DIR := $(CHECKS_DIR)/views_sdc
 VIEW_SDC := $(VIEW_SDC_DIR)/$(notdir $(FUNC_SDC))
 BLOCK_TIMING = $(CHECK_ENV) VIEW_SDC=$(VIEW_SDC) WRAPPER=$(VIEWS_DIR)/wrapper.v
-SCAN_ENABLE_BUDGET = set_input_delay 0 -clock clk [get_ports scan_en]\nset_input_delay 0 -clock ring_clk -add_delay [get_ports scan_en]
+SCAN_ENABLE_BUDGET = set_input_delay 0 -clock clk [get_ports scan_en]\nset_input_delay 0 -clock ring_clk -add_delay [get_ports scan_en]\nset_max_delay 1111 -from [get_ports scan_en]
 
-$(VIEW_SDC): $(SDC_FILES)
+$(VIEW_SDC): $(SDC_FILES) scripts/checks.mk
 	@mkdir -p $(@D)
 	for file in $(SDC_FILES); do sed '/^\s*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 	sed -i 's/^set_case_analysis 0 \[get_ports scan_en\]$$/$(SCAN_ENABLE_BUDGET)/' $@

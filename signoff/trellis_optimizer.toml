@@ -9,6 +9,21 @@ synth = "build/synth/trellis_optimizer.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# HAND-OFF VIEWS
+# The views that the chip reads as text are committed, and each must equal
+# the one that this run's layout gives
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.pins"
+built = "build/handoff/*.pins"
+
 # MODES
 [[mode]]
 name = "func"
