@@ -41,9 +41,9 @@ if {$task eq "model"} {
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# write_timing_model sets the derates aside, so a view holds nominal
-# delays and the top derates them again. Both sides are compared without.
-if {$task ne "view"} {
+# The block is timed with its derates. A view carries them in its arcs, so
+# the view is timed without.
+if {$task eq "model"} {
   unset_timing_derate
 }
 
@@ -52,22 +52,27 @@ if {$task ne "view"} {
 # them as setup arcs against its clock pin, with the synchronizers' clock
 # latency folded in, and no timer can take that latency out again. Both sides
 # re-issue such bounds with the latency counted, so that they compare the
-# same quantity.
-set async_inputs {}
-if {$task ne "view"} {
-  set sdc_copy [file rootname $::env(PORT_TIMING)].sdc
+# same quantity, and the view's derated arcs are taken the same way.
+proc count_clock_latency {sdc_copy corner} {
   write_sdc -no_timestamp $sdc_copy
   set handle [open $sdc_copy]
   set commands [split [string map [list "\\\n" ""] [read $handle]] \n]
   close $handle
+  set inputs {}
   foreach command $commands {
     if {[string match "set_max_delay -ignore_clock_latency*-from*get_ports*" $command]} {
       eval [string map {-ignore_clock_latency ""} $command]
-      lappend async_inputs {*}[regexp -all -inline -- {get_ports \{([^\}]+)\}} $command]
+      lappend inputs {*}[regexp -all -inline -- {get_ports \{([^\}]+)\}} $command]
     }
   }
-  set async_inputs [lsort -unique [lmap {match name} $async_inputs {set name}]]
-  puts "INFO $corner: bounds that ignore clock latency counted with it from [join $async_inputs {, }]"
+  set inputs [lsort -unique [lmap {match name} $inputs {set name}]]
+  puts "INFO $corner: bounds that ignore clock latency counted with it from [join $inputs {, }]"
+  return $inputs
+}
+
+set async_inputs {}
+if {$task ne "view"} {
+  set async_inputs [count_clock_latency [file rootname $::env(PORT_TIMING)].sdc $corner]
 }
 
 # PARASITICS
@@ -82,8 +87,12 @@ if {$task ne "model"} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   if {$routed_nets > 0} {
+    # The timer sees extracted parasitics only once they are read back as SPEF
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef [file rootname [expr {$task eq "view" ? $::env(VIEW_LIB) : $::env(PORT_TIMING)}]].spef
+    write_spef $spef
+    read_spef $spef
     puts "INFO $corner: parasitics extracted from $routed_nets routed nets"
   } elseif {[info exists ::env(ALLOW_PLACEMENT_ESTIMATE)] && $::env(ALLOW_PLACEMENT_ESTIMATE)} {
     set_wire_rc -signal -layers {M3 M4}
@@ -131,64 +140,143 @@ if {$task eq "view"} {
 
   write_timing_model -library_name trellis_optimizer_$corner -cell_name trellis_optimizer $::env(VIEW_LIB)
 
-  # EARLY VIEW
-  # write_timing_model takes every clock-to-output arc from the late path, and
-  # an NLDM arc holds one figure. The kit's pin capacitance ranges make the
-  # early path faster, which the late view would hide from hold at the top.
-  # The early view, read with read_liberty -min, shifts each arc by the
-  # early minus late arrival at its port, taken without derates or port load
-  # as write_timing_model takes them.
-  unset_timing_derate
+  # CANONICAL ORDER
+  # The timer lists a pin's timing groups in no fixed order where the pin
+  # has arcs to both clocks, so each run of groups is sorted by related pin
+  # and type, and a rebuilt view compares equal with the committed one.
+  set handle [open $::env(VIEW_LIB)]
+  set lines [split [read $handle] \n]
+  close $handle
+  set sorted {}
+  set groups {}
+  set group {}
+  foreach line $lines {
+    if {$group ne {} || $line eq "      timing() \{"} {
+      lappend group $line
+      if {$line eq "      \}"} {
+        set related ""
+        set type ""
+        foreach field $group {
+          regexp {related_pin : "([^"]+)"} $field -> related
+          regexp {timing_type : (\w+)} $field -> type
+        }
+        lappend groups [list "$related $type" $group]
+        set group {}
+      }
+      continue
+    }
+    foreach entry [lsort -index 0 $groups] {
+      lappend sorted {*}[lindex $entry 1]
+    }
+    set groups {}
+    lappend sorted $line
+  }
+  set handle [open $::env(VIEW_LIB) w]
+  puts -nonewline $handle [join $sorted \n]
+  close $handle
+
+  # OCV AND THE EARLY VIEW
+  # write_timing_model takes nominal delays and every clock-to-output arc
+  # from the late path, while the block is signed off with 5% OCV and a chip
+  # cannot derate the paths inside a view. Each arc is therefore moved by the
+  # port's derated minus nominal timing, taken without port load as
+  # write_timing_model takes it. Setup and hold constraints move by the loss
+  # of slack that the derates cause. Clock-to-output arcs move to the late
+  # derated arrival in the late view and to the early one in the early view,
+  # which the kit's pin capacitance ranges make faster still.
+  count_clock_latency [file rootname $::env(VIEW_LIB)].sdc $corner
   set_load 0 [all_outputs]
-  set shifts [dict create]
-  foreach port [all_outputs] {
-    foreach edge {rise fall} {
-      set arrivals {}
-      foreach delay {min max} {
-        foreach end [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 1] {
-          lappend arrivals [get_property [lindex [get_property $end points] end] arrival]
+  set figures [dict create]
+  foreach pass {derated nominal} {
+    if {$pass eq "nominal"} {
+      unset_timing_derate
+    }
+    foreach port [all_outputs] {
+      foreach edge {rise fall} {
+        foreach delay {min max} {
+          foreach end [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 1] {
+            dict set figures $pass output [get_full_name $port] $edge $delay \
+              [get_property [lindex [get_property $end points] end] arrival]
+          }
         }
       }
-      if {[llength $arrivals] == 2} {
-        dict set shifts [get_full_name $port] $edge [expr {[lindex $arrivals 0] - [lindex $arrivals 1]}]
+    }
+    foreach port [all_inputs -no_clocks] {
+      foreach clock [all_clocks] {
+        foreach edge {rise fall} {
+          foreach {check delay} {setup max hold min} {
+            foreach end [find_timing_paths -${edge}_from $port -to $clock -path_delay $delay -group_path_count 1] {
+              set slack [get_property $end slack]
+              if {$slack ne "" && $slack ne "INF"} {
+                dict set figures $pass input [get_full_name $port] [get_name $clock] $check $edge $slack
+              }
+            }
+          }
+        }
       }
     }
+  }
+
+  # A clock-to-output arc moves by the derated arrival less the nominal late
+  # one, a constraint by the nominal slack less the derated one
+  proc arc_shift {figures view pin related type edge} {
+    if {$type in {rising_edge falling_edge}} {
+      set delay [expr {$view eq "late" ? "max" : "min"}]
+      set from [list derated output $pin $edge $delay]
+      set less [list nominal output $pin $edge max]
+    } else {
+      set check [expr {[string match setup* $type] ? "setup" : "hold"}]
+      set from [list nominal input $pin $related $check $edge]
+      set less [list derated input $pin $related $check $edge]
+    }
+    if {![dict exists $figures {*}$from] || ![dict exists $figures {*}$less]} {
+      return ""
+    }
+    expr {[dict get $figures {*}$from] - [dict get $figures {*}$less]}
   }
 
   set handle [open $::env(VIEW_LIB)]
   set lines [split [read $handle] \n]
   close $handle
-  set handle [open $::env(VIEW_EARLY_LIB) w]
-  set pin ""
-  set clocked 0
-  set edge ""
-  set shifted 0
-  foreach line $lines {
-    if {[regexp {^library \((\w+)\)} $line -> library]} {
-      set line "library (${library}_early) \{"
-    }
-    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
-    if {[regexp {timing_type : (\w+)} $line -> type]} {
-      set clocked [expr {$type in {rising_edge falling_edge}}]
-    }
-    if {[regexp {^\s*cell_(rise|fall)\(} $line -> edge] && !$clocked} {
-      set edge ""
-    }
-    if {$edge ne "" && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values tail]} {
-      if {![dict exists $shifts $pin $edge]} {
-        puts "FAIL no early arrival at $pin ($edge)"
-        exit 1
+  foreach view {late early} path [list $::env(VIEW_LIB) $::env(VIEW_EARLY_LIB)] {
+    set handle [open $path w]
+    set pin ""
+    set related ""
+    set type ""
+    set edge ""
+    set shifted 0
+    foreach line $lines {
+      if {$view eq "early" && [regexp {^library \((\w+)\)} $line -> library]} {
+        set line "library (${library}_early) \{"
       }
-      set shift [dict get $shifts $pin $edge]
-      set values [lmap value [split $values ,] {format %.5f [expr {$value + $shift}]}]
-      set line $head[join $values ,]$tail
-      set edge ""
-      incr shifted
+      regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+      regexp {related_pin : "([^"]+)"} $line -> related
+      regexp {timing_type : (\w+)} $line -> type
+      if {[regexp {^\s*(?:cell|(rise|fall)_constraint)_?(rise|fall)?\(} $line -> constraint_edge cell_edge]} {
+        set edge [expr {$constraint_edge ne "" ? $constraint_edge : $cell_edge}]
+        if {$cell_edge ne "" && $type ni {rising_edge falling_edge}} {
+          set edge ""
+        }
+      } elseif {[regexp {^\s*\w+\(.*\{\s*$} $line]} {
+        set edge ""
+      }
+      if {$edge ne "" && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values tail]} {
+        set shift [arc_shift $figures $view $pin $related $type $edge]
+        if {$shift eq ""} {
+          puts "FAIL no derated and nominal timing for $pin ($type to $related, $edge)"
+          exit 1
+        }
+        set values [lmap value [split $values ,] {format %.5f [expr {$value + $shift}]}]
+        set line $head[join $values ,]$tail
+        set edge ""
+        incr shifted
+      }
+      puts $handle $line
     }
-    puts $handle $line
+    close $handle
+    puts "INFO wrote the $view view $path, $shifted tables moved to derated timing"
   }
-  close $handle
-  puts "INFO wrote $::env(VIEW_LIB), $::env(VIEW_EARLY_LIB) ($shifted clock-to-output tables shifted) and $::env(WRAPPER)"
+  puts "INFO wrote $::env(WRAPPER)"
   exit 0
 }
 

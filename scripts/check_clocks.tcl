@@ -48,8 +48,11 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 if {$routed_nets > 0} {
+  # The timer sees extracted parasitics only once they are read back as SPEF
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $::env(CLOCKS_SPEF)
+  read_spef $::env(CLOCKS_SPEF)
   set parasitics "extracted from $routed_nets routed nets"
 } else {
   # No wires yet, so the clock nets are judged on a global route
@@ -66,24 +69,30 @@ puts "INFO $corner: parasitics $parasitics, $clock_buffers clock tree cells"
 # Each sink is a flop or macro clock pin. Clock gates are passed through,
 # so the flops behind them count and the gates themselves do not. The time
 # taken is the late arrival of the edge that clocks the sink, counted from
-# the clock edge at the port.
+# the clock edge at the port. The early arrival is kept as well for the
+# chip's balancing table.
 sta::worst_slack_cmd max
+sta::worst_slack_cmd min
 set arrivals [dict create]
+set early_arrivals [dict create]
 foreach pin [all_registers -clock_pins] {
   set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {(\S+) ([\^v]) \(clock (prop|ideal)\)} [$path tag] -> clock mark]} {
-      continue
+  foreach {delay table} {max arrivals min early_arrivals} {
+    set paths [$vertex path_iterator rise $delay]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {(\S+) ([\^v]) \(clock (prop|ideal)\)} [$path tag] -> clock mark]} {
+        continue
+      }
+      set edge_time [expr {$mark eq "^" ? 0.0 : [[sta::find_clock $clock] time fall]}]
+      set arrival [sta::time_sta_ui [expr {[$path arrival] - $edge_time}]]
+      set later [expr {$delay eq "max"}]
+      if {![dict exists [set $table] $clock $pin] || ($arrival > [dict get [set $table] $clock $pin]) == $later} {
+        dict set $table $clock $pin $arrival
+      }
     }
-    set edge_time [expr {$mark eq "^" ? 0.0 : [[sta::find_clock $clock] time fall]}]
-    set arrival [sta::time_sta_ui [expr {[$path arrival] - $edge_time}]]
-    if {![dict exists $arrivals $clock $pin] || $arrival > [dict get $arrivals $clock $pin]} {
-      dict set arrivals $clock $pin $arrival
-    }
+    $paths finish
   }
-  $paths finish
 }
 
 # RESULTS
@@ -108,6 +117,14 @@ foreach clock {clk ring_clk} {
   }
   set skew [expr {$latest - $earliest}]
   set sinks [dict size [dict get $arrivals $clock]]
+  set early [lsort -real [dict values [dict get $early_arrivals $clock]]]
+  if {[llength $early] != $sinks} {
+    puts "FAIL $clock at $corner has an early arrival at [llength $early] of $sinks sinks"
+    incr failures
+    continue
+  }
+  puts [format "TABLE %s %s sinks %d early %.1f to %.1f late %.1f to %.1f skew %.1f" \
+    $clock $corner $sinks [lindex $early 0] [lindex $early end] $earliest $latest $skew]
   puts [format "FIGURE clock_insertion_ps_%s_%s %.1f" $clock $corner $latest]
   puts [format "FIGURE clock_skew_ps_%s_%s %.1f" $clock $corner $skew]
   puts [format "INFO %s at %s: %d sinks, earliest %.1f ps at %s, latest %.1f ps at %s" \

@@ -90,15 +90,15 @@ check-clocks:
 	@mkdir -p $(CLOCKS_DIR)
 	@failed=0; \
 	for corner in $(CHECK_CORNERS); do \
-		CHECK_CORNER=$$corner CHECK_DEF=$(CLOCKS_DEF) $(CHECK_CLOCKS) > $(CLOCKS_DIR)/$$corner.log 2>&1 || failed=1; \
-		grep -h "^FIGURE\|^FAIL\|^PASS\|^INFO" $(CLOCKS_DIR)/$$corner.log || tail -5 $(CLOCKS_DIR)/$$corner.log; \
+		CHECK_CORNER=$$corner CHECK_DEF=$(CLOCKS_DEF) CLOCKS_SPEF=$(CLOCKS_DIR)/$$corner.spef $(CHECK_CLOCKS) > $(CLOCKS_DIR)/$$corner.log 2>&1 || failed=1; \
+		grep -h "^FIGURE\|^FAIL\|^PASS\|^INFO\|^TABLE" $(CLOCKS_DIR)/$$corner.log || tail -5 $(CLOCKS_DIR)/$$corner.log; \
 	done; \
 	test $$failed -eq 0
 
 # The placed layout has no clock tree yet
 check-clocks-selftest: $(PLACED_DEF)
 	@mkdir -p $(CLOCKS_DIR)
-	$(call expect_failure,CHECK_CORNER=tt CHECK_DEF=$< $(CHECK_CLOCKS),$(CLOCKS_DIR)/selftest.log)
+	$(call expect_failure,CHECK_CORNER=tt CHECK_DEF=$< CLOCKS_SPEF=$(CLOCKS_DIR)/selftest.spef $(CHECK_CLOCKS),$(CLOCKS_DIR)/selftest.log)
 
 # M7
 M7_DIR := $(CHECKS_DIR)/m7
