@@ -19,6 +19,8 @@ foreach bterm [$block getBTerms] {
   if {$unbuffered} {
     set base [regsub -all {\W} $name _]
     insert_buffer -net $name -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name ${base}_port -net_name ${base}_port
+    # Setup repair removes buffers it finds useless, a reset's among them
+    set_dont_touch [get_cells ${base}_port*]
     puts "Input buffer on $name"
   }
 }

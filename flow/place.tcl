@@ -1,6 +1,64 @@
 set previous_stage scan
 source [file join [file dirname [info script]] setup.tcl]
 
+# RING REGISTERS
+# The ring node's input registers and their clock gates stand beside the
+# west pins, and its output registers, their clock gate and the inverters
+# that drive the pins beside the east pins. Each set is held in a region
+# next to its pins, so that the path between abutted instances is two short
+# wires and every path from a ring input stays short.
+set dbu [$tech getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set ring_low [$core yMax]
+set ring_high [$core yMin]
+set ring_out_drivers {}
+foreach bterm [$block getBTerms] {
+  if {![string match ring_* [$bterm getName]] || [string match ring_*rst_n [$bterm getName]] || [$bterm getName] eq "ring_clk"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set ring_low [expr {min($ring_low, [$box yMin])}]
+  set ring_high [expr {max($ring_high, [$box yMax])}]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend ring_out_drivers [[$iterm getInst] getName]
+      }
+    }
+  }
+}
+set region_width [expr {round(5.4 * $dbu)}]
+set region_margin [expr {round(1.08 * $dbu)}]
+set region_y0 [expr {max([$core yMin], $ring_low - $region_margin)}]
+set region_y1 [expr {$ring_high + $region_margin}]
+set ring_in_cells {u_ring_node.in_data_q* u_ring_node.in_valid_q* u_ring_node.in_accept_q*
+  u_ring_node.u_in_gate.* u_ring_node.u_in_data_gate.*}
+set ring_out_cells [concat {u_ring_node.ring_out_* u_ring_node.u_out_gate.*} $ring_out_drivers]
+set ring_regions [list \
+  ring_in [$core xMin] [expr {[$core xMin] + $region_width}] $ring_in_cells \
+  ring_out [expr {[$core xMax] - $region_width}] [$core xMax] $ring_out_cells]
+foreach {name x0 x1 patterns} $ring_regions {
+  set region [odb::dbRegion_create $block ${name}_registers]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $region_y0 $x1 $region_y1
+  set matched [dict create]
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $region addInst $inst
+        dict incr matched $pattern
+        break
+      }
+    }
+  }
+  foreach pattern $patterns {
+    if {![dict exists $matched $pattern]} {
+      error "ring region $name: no cell matches $pattern"
+    }
+  }
+  puts "Ring region $name: [tcl::mathop::+ {*}[dict values $matched]] cells"
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.65
 
