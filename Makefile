@@ -23,6 +23,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
 include scripts/abstract.mk
+include scripts/array.mk
 
 .PHONY: model cases sim lint synth equiv equiv-place signoff-early signoff ci clean FORCE
 

@@ -16,7 +16,7 @@ PLACED_DEF = $(LAYOUT_DIR)/place.def
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
 CHECKS := check-xprop check-slvt check-clocks check-m7 check-abutment check-views check-scan \
-	check-spread check-timing-excerpts check-abstract array-route
+	check-spread check-timing-excerpts check-abstract array-route ring-hop flat-array
 
 .PHONY: checks checks-selftest views $(CHECKS) $(addsuffix -selftest,$(CHECKS))
 
