@@ -7,3 +7,4 @@ r05_signoff_pass,2026-12-25,dd4f790,sign-off,0.039,0.000,0.010,0,0,13766,65141,w
 r06_rtl_freeze,2026-12-25,506f968,freeze,,,,,,25973,,RTL frozen at 1f690a5; outline frozen; die 131.598 x 197.370 um
 r07_frozen_signoff,2026-12-25,506f968,sign-off,0.039,0.000,0.010,0,0,13735,65141,whole sign-off passed at the frozen outline; view check open
 r08_clean_signoff,2026-12-25,da66101,sign-off,0.039,0.000,0.010,0,0,13735,65141,clean checkout; sign-off passed and every own check passed
+r09_closure_signoff,2026-12-25,2ec3a47,sign-off,0.039,0.000,0.013,0,0,13835,66388,clean checkout with the lock in place; sign-off passed with lock and goals; every own check passed; recorded
