@@ -5,7 +5,9 @@ The plan was reviewed before design work began, and again after the changes
 that followed. Both reviews worked from the requirements and the plan alone.
 The reviewers worked concrete cases through the plan, recomputed its budgets
 and reported only faults they could show. The first review's findings are R1
-to R11, and the second review's cases are C1 to C4. Each fix below is now in
+to R11, the second review's cases are C1 to C4, and the review of the
+signed-off block gave F1 to F5, with F6 and F7 found while they were
+closed. Each fix below is now in
 the specification, and the last column names the run that must keep it
 fixed.
 
@@ -162,6 +164,115 @@ fixed.
      - test=swap with swaps sent with and without a group open, and
        test=framing with a swap while a group that is then dropped is
        open.
+
+Review of the signed-off block
+------------------------------
+
+A third review read the block as it was signed off in run r08, as the chip
+team will take it, from the requirements, the plan and the committed files,
+without running anything. Its findings are F1 to F5, and each is closed at
+its cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix (or reason for none)
+     - Covering test or run
+   * - F1
+     - The LEF abstract obstructed every occupied layer over the whole die.
+       M7 holds the landings of the supply via stacks, so it was closed
+       from edge to edge, and across the array once four copies abut. The
+       obstructions on M4 and M5 also covered the signal pins.
+     - high
+     - The abstract is written from the routed layout by the flow's own
+       script. M7 is obstructed only at the 748 landings, and M4 and M5
+       leave a window around each pin.
+     - check-abstract, seen to fail on the old abstract (0 of 2,056 M7
+       tracks free, 277 pins too close to an obstruction), and the trial
+       chip route of four abutted copies (array-route), in runs r09 and
+       r10.
+   * - F2
+     - The outline joined the locked limits (die area 25,973 to 25,974 um2)
+       at RTL freeze, but the clean-checkout run r08 read the lock check as
+       not applicable and held no die-area goal.
+     - high
+     - The locked limits are copied into the project, and the block is
+       signed off again with them in place.
+     - Lock and goals checks of the whole runs r09 and r10.
+   * - F3
+     - ``scan_en`` was a constant in both modes, so its tree to 7,100 SE
+       pins and to every clock gate's test enable had no setup or hold
+       check, and no view carried it.
+     - medium
+     - Shift mode leaves ``scan_en`` free with a budget of 5 ns of the
+       10 ns scan period against both clocks, the layout repairs its hold,
+       and the Liberty views carry its arcs.
+     - Slack of ``scan_en`` at the worst flop and clock gate at SS, TT and
+       FF (check-timing-excerpts), and the view check on its arcs, in runs
+       r09 and r10.
+   * - F4
+     - Every crossing was bounded by one core period with clock latency
+       ignored. Two read-pointer steps one core cycle apart (Gray 000, 001,
+       011) with bit 0 on a 1.105 ns path and a late clock and bit 1 on a
+       short one let a ``ring_clk`` edge sample 010, a value that the
+       pointer never held.
+     - medium
+     - Each Gray pointer bit and handshake toggle is bounded to 555 ps with
+       both clocks' latency counted. The FIFO entries and the held status
+       word keep one core period, as the specification derives.
+     - Sign-off slack of the new bounds at every corner, and the arrival
+       spread of each pointer at SS, TT and FF (check-spread), in runs r09
+       and r10.
+   * - F5
+     - The README gave coverage, mutant, test-count and clock figures that
+       no run record held, and its mutant figures (five survivors) did not
+       match the bench's notes (six).
+     - medium
+     - Each run record carries the report lines behind its figures, and
+       each README figure names its run. The mutant result is stated as
+       the sign-off run gave it.
+     - Records r09 and r10.
+
+Two more faults came to light while F1 to F5 were closed, when the ring hop
+was first timed flat across two instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix (or reason for none)
+     - Covering test or run
+   * - F6
+     - The project's own view and clock checks extracted parasitics but
+       never read them back, so the timer saw no wire. The Liberty views
+       were written without the block's wires and compared with a block
+       timed the same way, so they agreed with each other and not with the
+       routed block. The flat ring hop then differed from the views by up
+       to 474 ps, and the clock check read 167 ps of insertion at SS where
+       the wires give about 250 ps.
+     - high
+     - Both checks read the extracted parasitics back as SPEF before they
+       time, and the views are written from them.
+     - check-views against the routed block, and flat-array, which times
+       the hop flat and from the views and holds them within 10 ps, in
+       runs r09 and r10.
+   * - F7
+     - The ring registers were placed with the ring node's logic, not next
+       to their pins. ``ring_out_valid`` left its register about 90 um
+       from its east pin, behind 28.7 fF of wire, where the plan has the
+       path between abutted instances as two short wires.
+     - medium
+     - The placement holds the input registers and their clock gates in a
+       region beside the west pins, and the output registers, their clock
+       gate and the pin drivers in one beside the east pins.
+     - ring-hop and flat-array in runs r09 and r10.
 
 Checked and found sound
 -----------------------

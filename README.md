@@ -13,47 +13,56 @@ placed four times side by side in an encoder SoC.
 
 ## Targets and results
 
-Figures come from the whole sign-off run r08 (`make signoff` from a clean
-checkout of commit `da66101`), recorded in runs/r08_clean_signoff.rst,
-unless a row names another source. SS is 0.63 V and 100 C, with 5% OCV.
+Every figure comes from the whole sign-off run r09: `make signoff` from a
+clean checkout of commit `2ec3a47` with the locked limits in place, recorded
+with the report lines behind each figure in runs/r09_closure_signoff.rst.
+"Sign-off" marks a figure of the sign-off command, "own check" one of the
+project's checks in the same run. SS is 0.63 V and 100 C, with 5% OCV.
 
-| Target | Limit | Measured |
+| Target | Limit | Measured (r09) |
 |---|---|---|
-| core clock, setup at SS (func) | 900 MHz, 1.111 ns | +39.4 ps, TNS 0 |
+| core clock, setup at SS (func) | 900 MHz, 1.111 ns | +39.0 ps, TNS 0 (sign-off) |
 | ring clock, setup at SS (func) | 200 MHz | met (sign-off slack check) |
-| hold (func), SS / TT / FF | 8 ps uncertainty | +26.0 / +16.1 / +9.5 ps |
-| scan shift mode at 100 MHz | setup at SS, hold at FF | +824.6 ps, +9.5 ps |
+| hold (func), SS / TT / FF | 8 ps uncertainty | +36.3 / +23.6 / +13.5 ps (sign-off) |
+| scan shift at 100 MHz | setup at SS, hold at FF | +823.6 ps, +13.5 ps (sign-off) |
+| `scan_en` in shift mode | 5 ns of the 10 ns scan period | setup +3.16 ns, hold +86 ps at SS; +3.93 ns, +32 ps at FF (own check on sign-off's reports) |
 | port budgets | 445 ps in, 555 ps out, 2.25 ns ring | met (sign-off sdc and slack checks) |
-| clock insertion, SS | at most 350 ps | clk 166.9 ps, ring_clk 145.0 ps (own check); 217 ps (sign-off figure) |
-| clock skew, SS | at most 80 ps | clk 26.6 ps, ring_clk 15.5 ps (own check) |
-| SLVT share | at most 35% of cells | 14.9% |
-| outline | 1.5 tall as wide, 54% at start | 131.598 x 197.370 um (1.4998), 53.9% at the floorplan, 56.3% routed |
-| signal layers | M1 to M6, M7 clear | no signal on M7 or above (own check and sign-off) |
-| static IR drop | at most 3% per rail, 1.5 mW a macro | 1.83% |
+| crossing bounds | Gray bits and toggles 555 ps | met at every corner; arrival spread at most 95.0 ps (own check) |
+| clock insertion, SS | at most 350 ps | clk 249.7 ps, ring_clk 213.8 ps at the latest sink (own check); mean 219.4 ps (sign-off) |
+| clock skew, SS | at most 80 ps | clk 22.2 ps, ring_clk 4.8 ps (own check) |
+| SLVT share | at most 35% of cells | 13.1% (own check) |
+| outline | 1.5 tall as wide, 54% at start, fixed at freeze | 131.598 x 197.370 um, 25,973 um2 (sign-off goal), 56.7% routed |
+| signal layers | M1 to M6, M7 clear | no signal above M6 (sign-off); 1,836 of 2,056 M7 tracks free in the abstract (own check) |
+| static IR drop | at most 3% per rail, 1.5 mW a macro | 1.83% VSS, 1.49% VDD (sign-off) |
 | full scan | every flop on a chain | 8 chains, 7,100 flops shifted (own check) |
-| lane rate | one block per lane every 18 cycles | 18 cycles (bench) |
-| group latency | at most 53 cycles, equal for every group | 49 cycles for every group (bench) |
-| results | bit-exact to the C model | 12 bench runs pass, 962 groups of test cases |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% lines, 99.6% branches; 93% and 85% caught |
-| cells | about 50,000 planned at 100,000 in the limits | 58,508 synthesized, 65,141 placed |
-| Liberty views at SS, TT, FF | port timing within 10 ps of the block | 5.1 / 3.2 / 2.2 ps (own check, early and late view a corner) |
-| power (workload, SS libraries) | | 34.7 mW |
+| lane rate | one block per lane every 18 cycles | 18 cycles (sign-off goal, bench) |
+| group latency | at most 53 cycles, equal for every group | 49 cycles for every group (sign-off goal, bench) |
+| results | bit-exact to the C model | 12 bench runs pass (sign-off) |
+| coverage | 90% lines and branches | 100% lines, 99.6% branches, 276 of 277 (sign-off) |
+| mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 17 of 20 (85%), 5 survivors (sign-off) |
+| cells | 100,000 in the limits | 58,816 synthesized, 66,388 placed (sign-off) |
+| Liberty views at SS, TT, FF | port timing within 10 ps of the block | 6.6 / 5.1 / 4.5 ps (own check) |
+| ring hop between abutted instances | | hold +75.7 ps, setup +4.65 ns at FF; flat timing within 6.4 ps (own check) |
+| power (workload, SS libraries) | | 34.6 mW (sign-off) |
 
 ## Status
 
-- Signed off: `make signoff` from a clean checkout gives SIGNOFF PASS on
-  the whole block, and every one of the project's own checks passes (r08).
-  signoff/pending is empty. The lock check passed in the work tree (r07).
+- Signed off: run r09 gave SIGNOFF PASS with the lock and goals checks
+  passing, and every one of the project's own checks passed. There is no
+  pending list, since nothing is open in sign-off.
 - The RTL is frozen at commit `1f690a5`, and the outline at commit
-  `506f968` (runs/r06_rtl_freeze.rst).
-- The block is one level, so flat timing across a hierarchy does not apply.
+  `506f968` (runs/r06_rtl_freeze.rst), which the locked limits now hold.
 - The macros are timed from their typical-only views with a 10% derate, so
   every figure that passes through a macro is an estimate.
-- Hold at FF is +9.5 ps, thin against what a flat chip-level run may lose.
-- The sign-off DRC deck checks a draw of 56 of the die's 280 windows a run
-  (two draws passed). The kit has no antenna rules.
+- Hold at FF is +13.5 ps in sign-off, and flat timing of two abutted
+  instances loses nothing against the block alone.
+- The sign-off DRC deck checks a draw of the die's windows each run. The kit
+  has no antenna rules.
+- The block is 131.598 um wide, not a whole number of M5 pitches, so abutted
+  copies need a track pattern each (doc/integration.rst).
 - Mutant survivors that no test at the ports can see, and other weaknesses
-  of the bench, are listed in tb/README.rst.
+  of the bench, among them the limit of eight waiting builds and swaps, are
+  listed in tb/README.rst.
 
 ## Using the repository
 
@@ -73,7 +82,8 @@ Verilator and the ASAP7 platform of OpenROAD-flow-scripts.
 |---|---|
 | `make ci` | the test command: lint, the model's check, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, the flow through placement, equivalence of the placed netlist, early sign-off on the placed DEF, and the floorplan check |
 | `make signoff` | every stage from synthesis to GDS and the hand-off views, the whole `signoff run`, and the project's own checks |
-| `make checks` | the project's own checks (four-state reset simulation, SLVT share, clock insertion and skew, M7, abutment, Liberty views, scan shift) |
-| `make handoff` | GDS, LEF abstract, early and late Liberty at SS, TT and FF, netlist, DEF, SPEF, SDC of each mode (and flat at each corner), pin-order file |
+| `make checks` | the project's own checks (four-state reset simulation, SLVT share, clock insertion and skew, M7, abutment, Liberty views, scan shift, crossing spread, timing excerpts, LEF abstract, trial chip route, ring hop, flat timing of two instances) |
+| `make handoff` | GDS, LEF abstract, early and late Liberty at SS, TT and FF, netlist, DEF, SPEF, SDC of each mode (and flat at each corner), pin-order file, in build/handoff |
+| `make handoff-commit` | copies the LEF, Liberty and pin-order views of a new build into handoff/, which sign-off holds equal to each rebuild |
 
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`.
