@@ -6,7 +6,8 @@ row, abutted west to east. Each instance has its own quantizer stream on the
 north edge and its own token packer stream on the south edge, and the four
 share one register ring that passes through them from west to east. The
 ports and formats are in the interface note, and the pin placement is in the
-specification, section Floorplan.
+specification, section Floorplan. The figures below name run r09, the
+closure sign-off, and the release run r10 repeated them exactly.
 
 Array and ring
 --------------

@@ -47,9 +47,14 @@ project's checks in the same run. SS is 0.63 V and 100 C, with 5% OCV.
 
 ## Status
 
-- Signed off: run r09 gave SIGNOFF PASS with the lock and goals checks
-  passing, and every one of the project's own checks passed. There is no
-  pending list, since nothing is open in sign-off.
+- Release 1.0 is commit `40a6307`, signed off by run r10: `make signoff`
+  with the release bars (`signoff run --release`) from a clean checkout with
+  the locked limits in place gave SIGNOFF PASS, with the lock, goals,
+  record and rebuilt checks passing, and every own check passed
+  (runs/r10_release_signoff.rst, doc/release_notes.rst). r10 repeated r09's
+  layout exactly, so the figures above hold for the release.
+- Closed: every target of the specification and every check of sign-off.
+  There is no pending list, since nothing is open in sign-off.
 - The RTL is frozen at commit `1f690a5`, and the outline at commit
   `506f968` (runs/r06_rtl_freeze.rst), which the locked limits now hold.
 - The macros are timed from their typical-only views with a 10% derate, so
@@ -60,14 +65,15 @@ project's checks in the same run. SS is 0.63 V and 100 C, with 5% OCV.
   has no antenna rules.
 - The block is 131.598 um wide, not a whole number of M5 pitches, so abutted
   copies need a track pattern each (doc/integration.rst).
-- Mutant survivors that no test at the ports can see, and other weaknesses
-  of the bench, among them the limit of eight waiting builds and swaps, are
-  listed in tb/README.rst.
+- Open or weak: the points above and the mutant survivors that no test at
+  the ports can see, and other weaknesses of the bench, among them the limit
+  of eight waiting builds and swaps, listed in tb/README.rst.
 
 ## Using the repository
 
 The documents are in doc/: the specification, the interface note (ports,
-formats, ring, resets), the design review and the integration notes. The RTL
+formats, ring, resets), the design review, the integration notes and the
+release notes. The views that the chip reads as text are in handoff/. The RTL
 is in rtl/, the C reference model in model/, the testbench and its runs in
 tb/, the test cases in tests/cases/, constraints by mode in constraints/, the
 layout flow in flow/, the project's own checks in scripts/, and the run
