@@ -409,5 +409,14 @@ its routed DEF, and failed as it should (exit 1):
    FAIL M4 obstruction 0.000 0.000 131.598 197.370 overlaps pin ring_in_data[10] at 0.000 6.288 0.084 6.312
    ... and 8 more FAIL lines
 
+Self-tests and CI
+-----------------
+
+``make checks-selftest`` then ran in the same build folder, and every own
+check failed on its broken input as it should, check-spread,
+check-timing-excerpts, check-abstract (three broken copies), array-route,
+ring-hop and flat-array among them. ``bash .ci/run`` passed in a fresh clone
+of commit ``1369d7f`` with an empty HOME in 5 min 32 s.
+
 Not run or not checked: the DRC deck checks its draw of windows, and the kit
 states no antenna rules.
