@@ -1,6 +1,18 @@
 TOP := trellis_optimizer
 THREADS := 4
-BUILD := build
+
+# OUTLINE VARIANT
+# Release 1.1's outline is the default. Release 1.0's stays buildable with
+# OUTLINE=1_0, and each variant builds in a folder of its own.
+OUTLINES := 1_0 1_1
+OUTLINE ?= 1_1
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE must be one of: $(OUTLINES))
+endif
+BUILD := build/$(OUTLINE)
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_NAME := $(TOP)-$(OUTLINE)
+SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -D outline=$(OUTLINE)
 
 # SOURCES
 design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)) if isinstance($(1), list) else $(1))' 2>/dev/null)
@@ -18,6 +30,9 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 LAYOUT_DIR := $(BUILD)/layout
+LAYOUT_NETLIST := $(BUILD)/synth/$(TOP).v
+LAYOUT_OUTLINE := flow/outline_$(OUTLINE).tcl
+HANDOFF_DIR := $(BUILD)/handoff
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -128,25 +143,25 @@ $(EQUIV_DIR)/place.pass: $(EQUIV_DIR)/place.sha $(LAYOUT_DIR)/place.v
 
 # SIGN-OFF
 signoff-early: $(LAYOUT_DIR)/place.odb
-	signoff run signoff/$(TOP).toml --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff_early
+	$(SIGNOFF_RUN) --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff_early
 
 # The whole sign-off rebuilds every stage whose inputs changed, from
 # synthesis to the hand-off views, then runs the sign-off command and the
 # project's own checks. Both always run, and the target fails if either did.
 # SIGNOFF_ARGS passes options to the sign-off command (--record renews the
 # figures in runs/signoff.csv).
-SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
+SIGNOFF_DIR := $(BUILD)/signoff/$(SIGNOFF_NAME)
 
 signoff: handoff
 	@status=0; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_RUN) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
 ci:
 	$(MAKE) --no-print-directory lint
 	$(MAKE) -C model all check
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equiv-place

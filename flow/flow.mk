@@ -3,7 +3,7 @@ LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= build/synth/trellis_optimizer.v
 LAYOUT_SDC ?= constraints/trellis_optimizer_func.sdc
 LAYOUT_THREADS ?= 4
-LAYOUT_OUTLINE ?= flow/outline.tcl
+LAYOUT_OUTLINE ?= flow/outline_1_1.tcl
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 
@@ -11,7 +11,7 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAY
 	SDC_FILE=$(LAYOUT_SDC) THREADS=$(LAYOUT_THREADS) OUTLINE=$(LAYOUT_OUTLINE)
 LAYOUT_COMMON = flow/setup.tcl $(wildcard constraints/*.sdc)
 
-.PHONY: floorplan pdn scan place layout-congestion layout-picture freeze-outline \
+.PHONY: floorplan pdn scan place layout-congestion layout-picture \
 	check-floorplan check-floorplan-selftest
 
 # STAGES
@@ -36,11 +36,6 @@ $(LAYOUT_DIR)/place.odb: flow/place.tcl $(LAYOUT_DIR)/scan.odb $(LAYOUT_COMMON)
 # Global routing once after placement, to judge congestion
 layout-congestion: $(LAYOUT_DIR)/place.odb flow/congestion.tcl
 	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/congestion.tcl > $(LAYOUT_DIR)/congestion.log 2>&1 || { tail -20 $(LAYOUT_DIR)/congestion.log; exit 1; }
-
-# The die is derived from the netlist on every run until this target
-# freezes it in flow/outline.tcl
-freeze-outline: $(LAYOUT_DIR)/floorplan.odb
-	cp $(LAYOUT_DIR)/outline.tcl $(LAYOUT_OUTLINE)
 
 # PICTURE
 layout-picture: $(LAYOUT_DIR)/final.def
@@ -159,8 +154,8 @@ COMMITTED_VIEWS := trellis_optimizer.lef trellis_optimizer.pins \
 
 .PHONY: handoff-commit
 handoff-commit: $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
-	mkdir -p handoff
-	cp $^ handoff/
+	mkdir -p handoff/$(OUTLINE)
+	cp $^ handoff/$(OUTLINE)/
 
 $(HANDOFF_DIR)/trellis_optimizer_%.spef: flow/views.tcl $(LAYOUT_DIR)/final.odb
 	@mkdir -p $(@D)

@@ -282,7 +282,7 @@ check-spread-selftest:
 # TIMING EXCERPTS
 # Worst endpoints and paths by mode, and scan_en's slack in shift mode, read
 # from the sign-off run's timing reports for the run record
-SIGNOFF_TIMING ?= $(BUILD)/signoff/$(TOP)/timing
+SIGNOFF_TIMING ?= $(SIGNOFF_DIR)/timing
 EXCERPTS_DIR := $(CHECKS_DIR)/excerpts
 
 check-timing-excerpts:

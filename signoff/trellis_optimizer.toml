@@ -1,28 +1,32 @@
-include = "signoff/trellis_optimizer.limits.toml"
+include = ["signoff/trellis_optimizer.limits.toml", "signoff/trellis_optimizer.outline_$outline.toml"]
+name = "trellis_optimizer-$outline"
 design = "design.json"
 
+# OUTLINE VARIANT
+# 1_1 is the current outline and 1_0 that of release 1.0; each builds in
+# its own folder (make OUTLINE=1_0)
 [vars]
-layout = "build/layout"
+outline = "1_1"
 
 [files]
-synth = "build/synth/trellis_optimizer.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
+synth = "build/$outline/synth/trellis_optimizer.v"
+def = "build/$outline/layout/final.def"
+gds = "build/$outline/layout/final.gds"
 
 # HAND-OFF VIEWS
 # The views that the chip reads as text are committed, and each must equal
 # the one that this run's layout gives
 [[rebuilt]]
-committed = "handoff/*.lef"
-built = "build/handoff/*.lef"
+committed = "handoff/$outline/*.lef"
+built = "build/$outline/handoff/*.lef"
 
 [[rebuilt]]
-committed = "handoff/*.lib"
-built = "build/handoff/*.lib"
+committed = "handoff/$outline/*.lib"
+built = "build/$outline/handoff/*.lib"
 
 [[rebuilt]]
-committed = "handoff/*.pins"
-built = "build/handoff/*.pins"
+committed = "handoff/$outline/*.pins"
+built = "build/$outline/handoff/*.pins"
 
 # MODES
 [[mode]]
