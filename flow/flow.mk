@@ -24,10 +24,10 @@ $(LAYOUT_DIR)/floorplan.odb: flow/floorplan.tcl $(LAYOUT_NETLIST) $(LAYOUT_COMMO
 	mkdir -p $(LAYOUT_DIR)
 	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/floorplan.tcl > $(LAYOUT_DIR)/floorplan.log 2>&1 || { tail -20 $(LAYOUT_DIR)/floorplan.log; exit 1; }
 
-$(LAYOUT_DIR)/pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_COMMON) $(LAYOUT_OUTLINE)
 	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/pdn.tcl > $(LAYOUT_DIR)/pdn.log 2>&1 || { tail -20 $(LAYOUT_DIR)/pdn.log; exit 1; }
 
-$(LAYOUT_DIR)/scan.odb: flow/scan.tcl $(LAYOUT_DIR)/pdn.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/scan.odb: flow/scan.tcl flow/spares.tcl $(LAYOUT_DIR)/pdn.odb $(LAYOUT_COMMON) $(LAYOUT_OUTLINE)
 	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/scan.tcl > $(LAYOUT_DIR)/scan.log 2>&1 || { tail -20 $(LAYOUT_DIR)/scan.log; exit 1; }
 
 $(LAYOUT_DIR)/place.odb: flow/place.tcl $(LAYOUT_DIR)/scan.odb $(LAYOUT_COMMON)
@@ -45,7 +45,7 @@ layout-picture: $(LAYOUT_DIR)/final.def
 # FLOORPLAN CHECK
 # Utilization is held at the scan stage, before repairs add cells, and the
 # rest on the placed design.
-CHECK_FLOORPLAN = PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+CHECK_FLOORPLAN = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_OUTLINE=$(LAYOUT_OUTLINE) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 check-floorplan: $(LAYOUT_DIR)/place.odb
 	CHECK_STAGE=floorplan CHECK_DEF=$(LAYOUT_DIR)/scan.def $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/check_floorplan.log 2>&1 \

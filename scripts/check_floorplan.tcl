@@ -57,6 +57,11 @@ proc setting {file name} {
 }
 set target_utilization [setting floorplan.tcl target_utilization]
 set aspect [setting floorplan.tcl aspect]
+# An outline that the locked limits fix by its area states its own aspect
+set outline_file [file tail $::env(CHECK_OUTLINE)]
+if {![catch {setting $outline_file outline_aspect} value]} {
+  set aspect $value
+}
 set channel [setting floorplan.tcl channel]
 set row_halo [setting floorplan.tcl row_halo]
 set tolerance 0.005

@@ -1,0 +1,37 @@
+# OUTLINE
+# Die 129.600 x 200.340 um with the 2.16 um margin all round. The width is
+# 15 x 8.64 um, the least common multiple of the site and the vertical
+# pitches, and the height is 742 rows.
+set core_width 125.28
+set core_height 196.02
+# The locked outline keeps release 1.0's area on whole rows, which makes it
+# 1.5458 times as tall as it is wide rather than 1.5
+set outline_aspect 1.5458
+
+# POWER GRID
+# M9 straps at a pitch that divides the width, each centred on an M9 track
+# of the die, so that abutted copies continue one strap pattern. The first
+# VSS strap is centred at 3.236 um and the first VDD strap 6.48 um east of it.
+set m9_pitch 12.96
+set m9_spacing 4.88
+set m9_offset 1.076
+# M8 straps run to both side edges and meet those of the next copy
+set m8_extension -extend_to_boundary
+
+# SPARE CELLS
+# A cluster beside the register centroid of each unit: unit name, register
+# patterns, spare flops on clk, spare flops on ring_clk, extra gates. Every
+# cluster also holds the gates of spare_gates.
+set spare_gates {
+  NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 AND2x2 OR2x2
+  AO21x1 AO22x1 AO22x1 OA21x2 OA22x2 XOR2x1 XNOR2x1 FAx1
+}
+set spare_clusters {
+  lane0     {gen_lane[0].u_lane.*}                            4 0 {}
+  lane1     {gen_lane[1].u_lane.*}                            4 0 {}
+  lane2     {gen_lane[2].u_lane.*}                            4 0 {}
+  lane3     {gen_lane[3].u_lane.*}                            4 0 {}
+  sequencer {u_sequencer.*}                                   5 0 {NAND2x1 NOR2x1 INVx1 AO21x1}
+  bridge    {u_ring_bridge.*}                                 5 5 {NAND2x1 NOR2x1 INVx1 AO22x1 OA21x2 XOR2x1 AO21x1 OR2x2}
+  output    {u_stream_output.* gen_traceback[*].u_traceback.*} 5 0 {NAND2x1 NOR2x1 INVx1 AO21x1}
+}
