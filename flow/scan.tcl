@@ -113,6 +113,13 @@ puts "Scan: removed $removed tie-off cells"
 # FIRST PLACEMENT
 global_placement -density 0.6
 
+# SPARE CELLS
+# Only an outline that lists spare clusters gets them
+source $::env(OUTLINE)
+if {[info exists spare_clusters]} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 # CLOCK DOMAINS
 # A flop's domain is the clock port behind its CLK pin, traced back
 # through buffers, inverters and clock gates.
