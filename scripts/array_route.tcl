@@ -29,29 +29,63 @@ for {set copy 0} {$copy < $copies} {incr copy} {
   $inst setLocation [expr {$copy * $width}] $margin
   $inst setPlacementStatus FIRM
 }
-source $platform_dir/openRoad/make_tracks.tcl
 
-# M5 TRACKS
-# The block is not a whole number of M5 pitches wide, so the pins of the
-# second and later copies would lie off a single M5 grid, where the router
-# cannot reach them. Each copy gets its own vertical M5 tracks instead,
-# in line with its pins.
-set m5 [$tech findLayer M5]
-set m5_grid [$block findTrackGrid $m5]
-set m5_pitch [$m5 getPitch]
-set m5_offset [lindex [$m5_grid getGridX] 0]
-set m5_rows [$m5_grid getGridY]
-odb::dbTrackGrid_destroy $m5_grid
-set m5_grid [odb::dbTrackGrid_create $block $m5]
-$m5_grid addGridPatternY [lindex $m5_rows 0] [llength $m5_rows] [expr {[lindex $m5_rows 1] - [lindex $m5_rows 0]}]
-for {set copy 0} {$copy < $copies} {incr copy} {
-  set start [expr {$copy * $width + $m5_offset}]
-  $m5_grid addGridPatternX $start [expr {($width - $m5_offset - 1) / $m5_pitch + 1}] $m5_pitch
-  set shift [expr {$copy * $width % $m5_pitch}]
-  if {$shift != 0} {
-    puts [format "INFO copy %d lies %.3f um off the M5 grid of copy 0" $copy [expr {double($shift) / $dbu}]]
+# TRACKS
+# The kit's pattern, once for the array die from its origin. No copy gets a
+# pattern of its own, so a width that is not a whole number of a layer's
+# pitch leaves the later copies' pins and landings off that layer's tracks.
+source $platform_dir/openRoad/make_tracks.tcl
+foreach layer_name {M5 M7} {
+  set grid_x [[$block findTrackGrid [$tech findLayer $layer_name]] getGridX]
+  set step [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  for {set copy 1} {$copy < $copies} {incr copy} {
+    set shift [expr {$copy * $width % $step}]
+    if {$shift != 0} {
+      puts [format "INFO copy %d lies %.3f um off the %s tracks of the array" $copy [expr {double($shift) / $dbu}] $layer_name]
+    }
   }
 }
+
+# FREE M7 TRACKS OVER COPY 1
+# A track is free when a minimum-width wire on it clears every landing by
+# the spacing that the landing's width asks for.
+set m7 [$tech findLayer M7]
+set m7_width [$m7 getWidth]
+set m7_tracks [[$block findTrackGrid $m7] getGridX]
+set m7_first [lindex $m7_tracks 0]
+set m7_step [expr {[lindex $m7_tracks 1] - $m7_first}]
+set copy1_box [[$block findInst copy1] getBBox]
+set copy1_tracks {}
+foreach x $m7_tracks {
+  if {$x >= [$copy1_box xMin] && $x <= [$copy1_box xMax]} {
+    lappend copy1_tracks $x
+  }
+}
+array unset blocked
+foreach inst [$block getInsts] {
+  set x_origin [[$inst getBBox] xMin]
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] ne "M7"} {
+      continue
+    }
+    set box_width [expr {min([$box getDX], [$box getDY])}]
+    set clearance [expr {[$m7 getSpacing $box_width [$box getDY]] + $m7_width / 2}]
+    set low [expr {$x_origin + [$box xMin] - $clearance}]
+    set high [expr {$x_origin + [$box xMax] + $clearance}]
+    set first [expr {int(floor(double($low - $m7_first) / $m7_step)) + 1}]
+    set last [expr {int(ceil(double($high - $m7_first) / $m7_step)) - 1}]
+    for {set index $first} {$index <= $last} {incr index} {
+      set blocked($index) 1
+    }
+  }
+}
+set free_tracks 0
+foreach x $copy1_tracks {
+  if {![info exists blocked([expr {($x - $m7_first) / $m7_step}])]} {
+    incr free_tracks
+  }
+}
+puts "FIGURE array_m7_free_tracks_copy1 $free_tracks of [llength $copy1_tracks]"
 
 proc add_port {net name layer x0 y0 x1 y1 io_type} {
   set bterm [odb::dbBTerm_create $net $name]
@@ -106,9 +140,6 @@ foreach mterm [$master getMTerms] {
 # Each runs from the north edge of the chip to the south edge on an M7 track
 # over one copy, which it can cross only on M7. The tracks are spread evenly,
 # so some of them start under a column of supply landings and must step aside.
-set m7 [$tech findLayer M7]
-set m7_width [$m7 getWidth]
-set m7_tracks [[$block findTrackGrid $m7] getGridX]
 set through_nets {}
 for {set copy 0} {$copy < $copies} {incr copy} {
   for {set index 0} {$index < $through_count} {incr index} {
@@ -126,13 +157,17 @@ puts "array: $copies copies, $edge_nets edge nets, $ring_nets ring nets, [llengt
 
 # ROUTING
 set_routing_layers -signal M2-M7
-# A stop in global routing is a failed trial, not a crash of the check
+# A stop in either router is a failed trial, not a crash of the check
 if {[catch {global_route -congestion_report_file $route_dir/congestion.rpt -verbose} message]} {
   puts "FIGURE array_routed_nets 0"
   puts "FAIL global routing stopped: $message"
   exit 1
 }
-detailed_route -output_drc $route_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+if {[catch {detailed_route -output_drc $route_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1} message]} {
+  puts "FIGURE array_routed_nets 0"
+  puts "FAIL detailed routing stopped: $message"
+  exit 1
+}
 set violations [detailed_route_num_drvs]
 write_def $route_dir/array.def
 
