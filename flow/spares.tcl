@@ -1,7 +1,7 @@
 # SPARE CELLS
 # Each cluster stands beside the register centroid of its unit in the trial
-# placement. Every input of a spare gate and the data input of a spare flop
-# has a tie cell of its own. Spare flops take the clock of their domain and
+# placement. Every spare cell has a tie cell of its own, which holds all
+# inputs of a gate and the data input of a flop low. Spare flops take the clock of their domain and
 # the scan enable, and join that domain's chain when it is stitched.
 set spare_flop_master SDFHx1_ASAP7_75t_R
 set tie_master TIELOx1_ASAP7_75t_R
@@ -41,15 +41,17 @@ proc register_centre {patterns} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# The tie's net must not share its cell's name, since a SPEF or netlist
+# reader then takes the net's nodes for the cell's pins
 proc tie_net {name} {
   set tie [odb::dbInst_create $::block [$::db findMaster $::tie_master] ${name}_tie]
-  set net [odb::dbNet_create $::block ${name}_tie]
+  set net [odb::dbNet_create $::block ${name}_low]
   [$tie findITerm L] connect $net
   return [list $tie $net]
 }
 
 # The list names orientations as a DEF does
-set def_orient {R0 N R90 W R180 S R270 E MY FN MXR90 FE MX FS MYR90 FW}
+set def_orient {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
 set spare_list [open $layout_dir/spare_cells.txt w]
 puts $spare_list "# unit NAME PATTERN..."
 puts $spare_list "# spare NAME MASTER UNIT CLOCK X_UM Y_UM ORIENT"
