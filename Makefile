@@ -39,6 +39,15 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/abstract.mk
 include scripts/array.mk
+include scripts/grid.mk
+include scripts/spares.mk
+
+# The track grid check runs on both outlines, and release 1.0's fails it as
+# the review of that release found. Only the 1.1 outline has spare cells.
+CHECKS += check-grid
+ifeq ($(OUTLINE),1_1)
+CHECKS += check-spares
+endif
 
 .PHONY: model cases sim lint synth equiv equiv-place signoff-early signoff ci clean FORCE
 
@@ -167,6 +176,7 @@ ci:
 	$(MAKE) --no-print-directory equiv-place
 	$(MAKE) --no-print-directory signoff-early
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory OUTLINE=1_0 check-floorplan
 
 clean:
 	rm -rf $(SIM_DIR) $(LINT_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) \
