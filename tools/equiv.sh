@@ -7,7 +7,7 @@ name=$3
 
 # The checker refuses paths through symbolic links and inputs in its own
 # folder, so it runs in the real build folder with its inputs one level down.
-work=$(readlink -f build)/eqcheck/$name
+work=$(readlink -f "$BUILD_DIR")/eqcheck/$name
 rm -rf "$work"
 mkdir -p "$work/in"
 

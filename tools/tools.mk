@@ -23,7 +23,7 @@ netlist_sim_command = $(SIM) sim -nospecify -f $(1) --top $(2) --threads $(THREA
 
 # EQUIVALENCE
 # Arguments: netlist, stages folder of its synthesis, work folder name
-equiv_command = THREADS=$(THREADS) TOP=$(TOP) LIBS="$(strip $(SS_CELL_LIBS) $(MACRO_LIBS))" RTL_FILES="$(RTL_FILES)" \
+equiv_command = BUILD_DIR=$(BUILD) THREADS=$(THREADS) TOP=$(TOP) LIBS="$(strip $(SS_CELL_LIBS) $(MACRO_LIBS))" RTL_FILES="$(RTL_FILES)" \
 	SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh $(1) $(2) $(3)
 
 # Options of the layout tool's own, which the stage scripts read from a hook
