@@ -10,12 +10,14 @@ set outline_aspect 1.5458
 
 # POWER GRID
 # M9 straps at a pitch that divides the width, each centred on an M9 track
-# of the die, so that abutted copies continue one strap pattern. The first
-# VSS strap is centred at 3.236 um and the first VDD strap 4.32 um east of
-# it. At 8.64 um the worst drop on VSS is 2.1%, against 2.4% at 12.96 um.
-set m9_pitch 8.64
-set m9_spacing 2.72
-set m9_offset 1.076
+# of the die, so that abutted copies continue one strap pattern. Twelve
+# straps of each net fit the core at 10.8 um, with VSS centred at
+# 2.996 um + k x 10.8 um and VDD 4.8 um east of each; fifteen at 8.64 um
+# would leave the last VDD strap outside the core. At 10.8 um the worst drop
+# on VSS is 2.28%, against 2.40% at 12.96 um.
+set m9_pitch 10.8
+set m9_spacing 3.2
+set m9_offset 0.836
 # M8 straps run to both side edges and meet those of the next copy
 set m8_extension -extend_to_boundary
 
