@@ -16,3 +16,20 @@ trellis_optimizer-1_0,setup_slack_ns,0.038966
 trellis_optimizer-1_0,synth_cells,58816
 trellis_optimizer-1_0,timed_endpoints,37544
 trellis_optimizer-1_0,wire_length_um,344594
+trellis_optimizer-1_1,bench_group_latency_cycles,49
+trellis_optimizer-1_1,bench_lane_block_cycles,18
+trellis_optimizer-1_1,bench_stream_end_ns,10657
+trellis_optimizer-1_1,bench_stream_start_ns,5799
+trellis_optimizer-1_1,cell_area_um2,9045.01
+trellis_optimizer-1_1,core_area_um2,24557.4
+trellis_optimizer-1_1,die_area_um2,25964.1
+trellis_optimizer-1_1,excepted_endpoints,21916
+trellis_optimizer-1_1,exceptions,12
+trellis_optimizer-1_1,hold_slack_ns,0.014928
+trellis_optimizer-1_1,max_delays_ns,11.666
+trellis_optimizer-1_1,period_ns,1.111
+trellis_optimizer-1_1,power_mw,35.089
+trellis_optimizer-1_1,setup_slack_ns,0.036138
+trellis_optimizer-1_1,synth_cells,58816
+trellis_optimizer-1_1,timed_endpoints,37652
+trellis_optimizer-1_1,wire_length_um,342865
