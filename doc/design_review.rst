@@ -7,7 +7,7 @@ The reviewers worked concrete cases through the plan, recomputed its budgets
 and reported only faults they could show. The first review's findings are R1
 to R11, the second review's cases are C1 to C4, and the review of the
 signed-off block gave F1 to F5, with F6 and F7 found while they were
-closed. Each fix below is now in
+closed. The review of release 1.0 gave G1 to G3. Each fix below is now in
 the specification, and the last column names the run that must keep it
 fixed.
 
@@ -273,6 +273,65 @@ was first timed flat across two instances.
        region beside the west pins, and the output registers, their clock
        gate and the pin drivers in one beside the east pins.
      - ring-hop and flat-array in runs r09 and r10.
+
+Review of release 1.0
+---------------------
+
+A fourth review read release 1.0 as the chip team receives it, from its run
+records, constraints, floorplan and flow scripts, worst paths, layout picture
+and notes, and repeated its whole sign-off from a clean checkout. The run
+reproduced the release exactly. It found two faults of the block as handed
+off, which release 1.1 closes, and one weakness that stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix (or reason for none)
+     - Covering test or run
+   * - G1
+     - The die is 131.598 um wide, no whole number of the M5 (0.048 um),
+       M7 (0.064 um) or M9 (0.080 um) pitch. In the array, copies 1 to 3
+       have their north and south pins 0.030, 0.012 and 0.042 um off the
+       M5 tracks that start at copy 0, and their M7 landings and M9 straps
+       at other phases. The integration note asked the chip's router for a
+       track pattern an instance, which a chip with one pattern a layer
+       cannot give. On one pattern the trial route of release 1.0's
+       abstract stops with 465 pins that have no access point.
+     - high
+     - The 1.1 outline, 129.600 x 200.340 um, is 15 x 8.64 um wide, the
+       least common multiple of the site and the vertical pitches, and 742
+       rows tall. Its M9 strap pitch (12.96 um) divides the width and its
+       M8 straps reach both side edges. Release 1.0's outline stays
+       buildable as a variant.
+     - check-grid (every pin of four copies on the kit's tracks from the
+       array's origin, M8 and M9 straps continuing across the seams, one
+       M7 landing phase), which fails on release 1.0's abstract, and the
+       trial chip route on one track pattern a layer, in runs r11 and r12.
+   * - G2
+     - The layout had no spare cells, so any late fix needed new base
+       layers. One functional gap is already known, the missing guard past
+       eight waiting builds and swaps in the bridge.
+     - medium
+     - Seven clusters of spare cells in the 1.1 layout (36 scan flops and
+       128 gates, every input on a tie cell) at the register centroids of
+       the four lanes, the sequencer, the bridge and the output side, sized
+       for three changes of the guard's size, fixed in place.
+     - check-spares, which fails on a spare taken off its tie and on one
+       moved by a site, and the whole sign-off with the spares in, in runs
+       r11 and r12.
+   * - G3
+     - Scan chains are stitched on a trial placement at density 0.6 and
+       not reordered on the final one. The worst hold endpoints at FF are
+       scan hops between lanes, which cost hold buffers and wire.
+     - low
+     - Open. The chains are to be reordered on the final placement in the
+       release that recovers area and power.
+     - Hold buffer count and wire length before and after, and the scan
+       shift check, in that release.
 
 Checked and found sound
 -----------------------

@@ -6,8 +6,33 @@ row, abutted west to east. Each instance has its own quantizer stream on the
 north edge and its own token packer stream on the south edge, and the four
 share one register ring that passes through them from west to east. The
 ports and formats are in the interface note, and the pin placement is in the
-specification, section Floorplan. The figures below name run r09, the
-closure sign-off, and the release run r10 repeated them exactly.
+specification, section Floorplan. This note describes release 1.1, the 1.1
+outline. Its figures name run r11, the whole sign-off of that outline. The
+figures of release 1.0 are in its own run records (r09 and r10).
+
+Outline and track grid
+----------------------
+
+Each instance is 129.600 x 200.340 um. The width is 15 x 8.64 um, and
+8.64 um is the least common multiple of the placement site (0.054 um) and
+of the pitches of the vertical layers M1 and M3 (0.036 um), M5 (0.048 um),
+M7 (0.064 um) and M9 (0.080 um). Every pin is centred on the kit's track of
+its layer, counted from the instance's origin. An array whose origin lies on
+the chip's track grid therefore puts every pin, every M7 landing and every
+M9 strap of every copy on one track pattern a layer, the kit's, and no
+instance needs a pattern of its own.
+
+The grid check of the project places four copies of the LEF abstract side by
+side and holds them to this (run r11):
+
+- 884 pins of the four copies lie on the kit's tracks from the array's
+  origin, none off them
+- the 34 M8 straps of each copy continue across each of the three seams
+- the M9 straps of each net repeat at 10.8 um across the whole array
+- the 748 M7 landings of each copy lie at the same phase of the M7 tracks
+
+Release 1.0's outline, 131.598 x 197.370 um, fails each of these, and it is
+kept buildable only so that release 1.0 can be rebuilt exactly.
 
 Array and ring
 --------------
@@ -29,7 +54,7 @@ unchanged.
 
 The hop from one instance's output registers to its neighbour's input
 registers is timed from the Liberty views with equal arrivals at the two
-``ring_clk`` pins (run r09):
+``ring_clk`` pins (run r11):
 
 .. list-table::
    :header-rows: 1
@@ -39,26 +64,26 @@ registers is timed from the Liberty views with equal arrivals at the two
      - Hold slack
      - Flat timing, setup and hold
    * - SS
-     - 4,444.8 ps
-     - 186.7 ps
-     - 4,438.4 and 188.5 ps
+     - 4,425.3 ps
+     - 171.9 ps
+     - 4,420.4 and 172.8 ps
    * - TT
-     - 4,575.3 ps
-     - 115.0 ps
-     - 4,572.6 and 116.6 ps
+     - 4,563.3 ps
+     - 105.2 ps
+     - 4,561.3 and 106.4 ps
    * - FF
-     - 4,649.3 ps
-     - 75.7 ps
-     - 4,648.8 and 76.8 ps
+     - 4,641.5 ps
+     - 69.2 ps
+     - 4,641.4 and 70.3 ps
 
 The last column comes from flat timing of two abutted instances of the
 routed netlist, each with its own parasitics. The hop holds while the east
 instance's ``ring_clk`` pin is no more than the hold slack later than the
 west instance's, and no more than the setup slack earlier. The chip must
 therefore hold the ``ring_clk`` pins of neighbouring instances within
-75 ps of each other, the hold slack at FF. The figures already allow the
+69 ps of each other, the hold slack at FF. The figures already allow the
 specification's 8 ps of hold uncertainty, and any further uncertainty of
-the chip's own comes out of the 75 ps.
+the chip's own comes out of the 69 ps.
 
 Pins by edge
 ------------
@@ -70,12 +95,8 @@ Pins by edge
 - East, on M4: ``ring_out_valid`` and ``ring_out_data`` only.
 
 Pin positions are delivered in the pin-order file. Signals inside the block
-use M1 to M6. Note that the block is 131.598 um wide, which is not a whole
-number of M5 pitches (0.048 um). Abutted copies 1, 2 and 3 therefore have
-their north and south pins 0.030, 0.012 and 0.042 um off an M5 track grid
-that starts at copy 0. The chip's router must give each instance its own M5
-track pattern over the instance's span, as the trial route below does. The
-outline is fixed by the locked limits, so this cannot change.
+use M1 to M6. North and south pins are centred at x = 0.012 + k x 0.048 um
+on M5 and ring pins at y = 0.012 + k x 0.048 um on M4, the kit's tracks.
 
 Routing over the array
 ----------------------
@@ -83,14 +104,19 @@ Routing over the array
 The LEF abstract obstructs M1 to M3 and M6 over the whole block, and M4 and
 M5 everywhere except a window around each pin that clears it by 0.072 um.
 On M7 it obstructs only the 748 landings of the block's stacked supply vias,
-each 0.188 x 0.522 um, in columns under the M5 straps. Of the 2,056 vertical
-M7 tracks over one instance, 1,836 are free of any landing over the
-whole height of the block, and the chip may route on them.
+each 0.188 x 0.522 um, in columns under the M5 straps at x = 3.6 +
+k x 2.88 um, which is on the M7 tracks. Of the 2,025 vertical M7 tracks over
+one instance, 1,805 are free of any landing over the whole height of the
+block, and the chip may route on them.
 
-A trial chip route of four abutted instances from the abstract connected
-every north and south pin to the chip's edge, joined the ring by abutment,
-and routed 40 nets a copy from the top edge to the bottom on M7, 879 nets
-in all, with no violation and no open net (run r09).
+A trial chip route of four abutted instances from the abstract ran on one
+track pattern a layer, the kit's from the array's origin. It connected every
+north and south pin to the chip's edge, joined the ring by abutment, and
+routed 40 nets a copy from the top edge to the bottom on M7, 879 nets in
+all, with no violation and no open net. Over copy 1 it also found 1,805 of
+the 2,025 M7 tracks free (run r11). On the same single pattern, release
+1.0's abstract stops in detailed routing with 465 north and south pins of
+copies 1 to 3 that the router cannot reach.
 
 Clocks
 ------
@@ -100,7 +126,7 @@ All clock, reset and scan pins enter from the north. ``clk`` runs at
 clock tree must balance the four ``clk`` pins and the four ``ring_clk`` pins
 of the array to the block's insertion delays, which are measured from the
 clock pin to every sink, macro clock pins included, on the routed block with
-its extracted parasitics and 5% OCV (run r09):
+its extracted parasitics and 5% OCV (run r11):
 
 .. list-table::
    :header-rows: 1
@@ -113,45 +139,45 @@ its extracted parasitics and 5% OCV (run r09):
      - Skew
    * - ``clk``
      - SS
-     - 6,779
-     - 191.7 to 207.2 ps
-     - 227.5 to 249.7 ps
-     - 22.2 ps
+     - 6,810
+     - 188.7 to 207.3 ps
+     - 224.6 to 243.1 ps
+     - 18.5 ps
    * - ``clk``
      - TT
-     - 6,779
-     - 146.9 to 162.3 ps
-     - 174.4 to 193.0 ps
-     - 18.6 ps
+     - 6,810
+     - 143.8 to 158.0 ps
+     - 171.0 to 184.3 ps
+     - 13.3 ps
    * - ``clk``
      - FF
-     - 6,779
-     - 121.8 to 139.4 ps
-     - 143.5 to 164.8 ps
-     - 21.2 ps
+     - 6,810
+     - 119.2 to 132.8 ps
+     - 140.5 to 155.3 ps
+     - 14.8 ps
    * - ``ring_clk``
      - SS
-     - 327
-     - 174.9 to 182.7 ps
-     - 208.9 to 213.8 ps
-     - 4.8 ps
+     - 332
+     - 180.8 to 190.4 ps
+     - 210.2 to 223.9 ps
+     - 13.7 ps
    * - ``ring_clk``
      - TT
-     - 327
-     - 137.5 to 144.2 ps
-     - 162.1 to 166.6 ps
-     - 4.5 ps
+     - 332
+     - 140.6 to 149.6 ps
+     - 163.0 to 171.8 ps
+     - 8.8 ps
    * - ``ring_clk``
      - FF
-     - 327
-     - 117.2 to 124.0 ps
-     - 137.2 to 143.9 ps
-     - 6.6 ps
+     - 332
+     - 118.6 to 128.4 ps
+     - 137.8 to 147.0 ps
+     - 9.2 ps
 
 Early insertion is the range of the early arrivals over all sinks, late
 insertion the range of the late ones, and the skew is the spread of the late
-arrivals. Every figure stays within the block's limit
-of 350 ps insertion and 80 ps skew.
+arrivals. The sinks include the 36 spare flip-flops. Every figure stays
+within the block's limit of 350 ps insertion and 80 ps skew.
 
 Resets
 ------
@@ -179,35 +205,36 @@ chip decides how the chains of the four instances are joined.
      - Flip-flops
    * - 0
      - ``clk``
-     - 967
+     - 972
    * - 1
      - ``clk``
-     - 968
+     - 972
    * - 2
      - ``clk``
-     - 967
+     - 972
    * - 3
      - ``clk``
-     - 968
+     - 972
    * - 4
      - ``clk``
-     - 967
+     - 972
    * - 5
      - ``clk``
-     - 968
+     - 972
    * - 6
      - ``clk``
-     - 968
+     - 972
    * - 7
      - ``ring_clk``
-     - 327
+     - 332
 
 The scan flip-flops have an inverting output, so a chain may invert the
-data between flops. The scan shift check shifts a known pattern through
-every chain of the routed netlist (run r09).
+data between flops. The chains include the spare flip-flops, 31 on the core
+chains and 5 on the ring chain. The scan shift check shifts a known pattern
+through every chain of the routed netlist (run r11).
 
-The north pins run, from west to east, ``scan_in[7]``, ``scan_in[6]``,
-``scan_in[5]`` and, further east, ``scan_in[4]`` to ``scan_in[0]``. The
+The north pins run, from west to east, ``scan_in[7]`` to ``scan_in[1]`` and,
+further east, ``scan_in[0]``. The
 south pins run ``scan_out[3]``, ``scan_out[2]``, ``scan_out[1]``,
 ``scan_out[0]``, ``scan_out[6]``, ``scan_out[7]``, ``scan_out[4]`` and
 ``scan_out[5]``. The pin-order file gives their exact positions.
@@ -265,7 +292,7 @@ the hop figures above.
 Power
 -----
 
-The block's power pins are straps on M8 and M9 that cross the core.
+The block's power pins are straps on M8 and M9.
 
 .. list-table::
    :header-rows: 1
@@ -277,31 +304,124 @@ The block's power pins are straps on M8 and M9 that cross the core.
      - VSS at
      - VDD at
    * - M8
-     - horizontal, x = 2.160 to 129.438 um
+     - horizontal, x = 0 to 129.600 um, edge to edge
      - 1.6 um
      - 11.52 um
      - y = 4.24 um + k x 11.52 um
      - y = 10.00 um + k x 11.52 um
    * - M9
-     - vertical, y = 2.151 to 195.9 um
+     - vertical, y = 2.151 to 198.189 um
      - 1.6 um
-     - 11.52 um
-     - x = 4.24 um + k x 11.52 um
-     - x = 10.00 um + k x 11.52 um
+     - 10.8 um
+     - x = 2.196 um + k x 10.8 um
+     - x = 6.996 um + k x 10.8 um
 
-Offsets are from the block's origin. The M8 straps of abutted instances lie
-at the same heights, so the chip joins them across the 4.32 um between two
-cores with M8 of the same width, and feeds the array from its bumps on the
-M9 straps. The block's own static drop from its M9 pins is 1.83% on VSS and 1.49% on VDD (11.5 and 9.4 mV) at SS on
-the workload's activity, with each macro taken at 1.5 mW (run r09). The
-chip's own drop to those pins adds to it, and the two must stay within the
-chip's budget.
+Offsets are from the block's origin and give each strap's lower or left
+edge. The M8 straps reach both side edges at the same heights in every copy,
+so those of abutted instances join at the seams with no chip metal. The M9
+strap pitch divides the width, so the M9 straps of the array repeat at
+10.8 um across every seam and form one supply pattern, on which the chip
+lands its bumps or straps. The block's own static drop from its M9 pins is
+2.28% on VSS and 1.86% on VDD (14.4 and 11.7 mV) at SS on the workload's activity, with
+each macro taken at 1.5 mW (run r11). The chip's own drop to those pins adds
+to it, and the two must stay within the chip's budget.
+
+Spare cells
+-----------
+
+The block carries 164 spare cells for metal-only changes: 36 scan
+flip-flops and 128 gates in seven clusters, each cluster at the register
+centroid of the unit that it serves, and a ``TIELOx1`` tie cell for each,
+164 in all. Their names are ``spare_UNIT_N`` and ``spare_UNIT_N_tie``, and
+the tie drives the net ``spare_UNIT_N_low``. The spare list of a build
+(``spare_cells.txt`` beside the layout) and the routed DEF give each place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Centre (um)
+     - Scan flip-flops
+     - Gates
+   * - ``lane0``
+     - 87.8, 95.5
+     - 4 on ``clk``
+     - 16
+   * - ``lane1``
+     - 51.8, 88.2
+     - 4 on ``clk``
+     - 16
+   * - ``lane2``
+     - 75.5, 118.8
+     - 4 on ``clk``
+     - 16
+   * - ``lane3``
+     - 85.7, 59.5
+     - 4 on ``clk``
+     - 16
+   * - ``sequencer``
+     - 68.9, 150.8
+     - 5 on ``clk``
+     - 20
+   * - ``bridge``
+     - 28.3, 173.5
+     - 5 on ``clk``, 5 on ``ring_clk``
+     - 24
+   * - ``output``
+     - 76.2, 21.7
+     - 5 on ``clk``
+     - 20
+
+Each cluster holds NAND2, NOR2, inverters and AO22 (two each), and AND2,
+OR2, AO21, OA21, OA22, XOR2, XNOR2 and a full adder (one each). The
+sequencer, bridge and output clusters add a few simple gates. All are
+regular-threshold cells, and they are sized for three changes of about ten
+flip-flops and forty gates each, such as the missing guard on the bridge's
+command queue.
+
+A metal-only change uses them as follows:
+
+- A gate's inputs are cut from its tie's wire and joined to the new
+  signals, and its output to the new load. Inputs that the change leaves
+  unused stay on the tie and read 0, and a spare inverter with its input
+  left tied gives a constant 1.
+- A spare flip-flop is already clocked from its domain's clock tree,
+  ungated, and its scan enable is on ``scan_en``. The change moves its data
+  input from the tie to the new logic and takes its output from ``QN``,
+  which is inverted, since the kit's scan flop has no true output. It has no
+  reset, so a reset is built in front of its data input with a spare AND2
+  or NOR2 and the domain's synchronized reset. A register that holds its
+  value needs a spare AO22 as a multiplexer in front of the data input,
+  because a spare flip-flop is not behind a clock gate.
+- A spare flip-flop stays on its scan chain, with its ``SI`` from the
+  previous flop and its ``QN`` into the next, so the chains keep their
+  length and order and the flop is still shifted and captures the new
+  logic.
+- The change is a script on the routed database, and its own sign-off holds
+  the base layers frozen.
+
+What a used spare gives up:
+
+- The change is not in the RTL, so the testbench, coverage, mutants and
+  equivalence with the RTL see it only once the RTL carries the same change.
+- A spare flip-flop can serve only its own clock domain. Moving one to the
+  other domain takes it off its chain, which shortens the chain by one,
+  flips the chain's inversion, and leaves that flop unscanned.
+- A spare flip-flop's clock is never gated, so each one used or not costs
+  clock power in every cycle, part of the measured figure.
+
+The spare-cell check lists every spare, its tie, its inputs, its clock, scan
+enable and chain, and its place, and fails on a spare that has moved, lost
+its tie, been used, or lies more than 25 um from its unit (run r11: the
+largest distance from a cluster to its unit's register centroid is 3.9 um).
 
 Hand-off views
 --------------
 
 The views that the chip reads as text are committed in the repository's
-handoff folder, and every sign-off run rebuilds them and checks them equal.
+handoff folder, ``handoff/1_1`` for this release and ``handoff/1_0`` for
+release 1.0, and every sign-off run rebuilds those of its outline and checks
+them equal.
 The rest is built by the Makefile from a clean checkout, and the release
 record gives the SHA-256 of each.
 
@@ -334,8 +454,8 @@ A timer reads each corner's pair with ``read_liberty -max`` for the late
 view and ``read_liberty -min`` for the early one. The views carry the
 block's wire parasitics and its 5% OCV in their arcs, so the chip must leave
 the block's cell out of its own derates (a derate of 1.0 on the view's
-cell). Their port timing is within 6.6, 5.1 and 4.5 ps of the routed block at SS, TT
-and FF (run r09). Note that the macros have a typical-only timing view, so
+cell). Their port timing is within 5.7, 5.3 and 6.2 ps of the routed block at SS, TT
+and FF (run r11). Note that the macros have a typical-only timing view, so
 every arc that passes through a macro is an estimate, at SS and FF as at TT.
 
 Flat timing
@@ -344,8 +464,8 @@ Flat timing
 Two abutted instances of the routed netlist, each with its own parasitics
 and its clock pins driven as the block's constraints drive them, give the
 same worst hold inside each instance as the block alone at every corner
-(FF: +14.5 ps in the array against +14.5 ps alone, run
-r09). The block keeps +13.5 ps of hold at FF in sign-off, since
+(FF: +15.3 ps in the array against +15.3 ps alone, run r11). The block keeps
++14.9 ps of hold at FF in sign-off, since
 its layout repairs hold 20 ps above the bound to leave room for what a chip
 loses against the block alone.
 

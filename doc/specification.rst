@@ -661,7 +661,8 @@ shift mode ``scan_en`` is 1, both clocks run at 100 MHz and each clock gate
 is open. The RTL ties ``scan_out`` low. Flip-flops are replaced by scan
 flip-flops after the floorplan and stitched by location after a first global
 placement, and the seven core chains are balanced in length. The macros are
-not on a chain. Equivalence between the RTL and a netlist is checked with
+not on a chain. In the 1.1 layout the spare flip-flops are stitched into the
+chains of their domains too. Equivalence between the RTL and a netlist is checked with
 ``scan_en`` held at 0 and the scan outputs left out.
 
 The tester lowers ``scan_en`` one scan period ahead of the capture edge and
@@ -678,8 +679,8 @@ clock pins.
 Floorplan
 ---------
 
-The outline is a rectangle 1.5 times as tall as it is wide, sized for 54%
-utilization. Utilization counts standard cells, taps and macros over the
+The outline is a rectangle about 1.5 times as tall as it is wide, sized for
+54% utilization. Utilization counts standard cells, taps and macros over the
 core area at the floorplan, with scan flip-flops in.
 
 .. list-table::
@@ -710,26 +711,114 @@ core area at the floorplan, with scan flip-flops in.
      - 6
      - 4,770
 
+Two outlines are built from the same sources. The 1.1 outline is the
+default, and the 1.0 outline is kept so that release 1.0 can be rebuilt
+exactly (``make OUTLINE=1_0``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Die (um)
+     - Core (um)
+     - Die area (um2)
+     - Aspect
+     - Utilization at the floorplan
+   * - 1.1
+     - 129.600 x 200.340
+     - 125.280 x 196.020
+     - 25,964
+     - 1.5458
+     - 54.08%
+   * - 1.0
+     - 131.598 x 197.370
+     - 127.278 x 193.050
+     - 25,973
+     - 1.4998
+     - 54%
+
+Outline 1.0
+~~~~~~~~~~~
+
 The plan estimated about 7,500 um2 of standard cells, which gave a core of
 about 123 x 185 um. At RTL freeze the synthesized netlist with its flops
 swapped for scan flops had 8,386.5 um2 of cells, and the taps add 88.9 um2,
 so the core is (8,386.5 + 88.9 + 4,770.8) / 0.54 = 24,571 um2, or
 127.278 x 193.050 um on the site and row grid. A margin of 2.16 um on every
 side gives a die of 131.598 x 197.370 um (25,973 um2, aspect 1.4998). The
-outline is frozen in ``flow/outline.tcl``.
+outline is frozen in ``flow/outline_1_0.tcl``.
 
-Channels, from the frozen floorplan:
+Its width is no whole number of the M5 (0.048 um), M7 (0.064 um) or M9
+(0.080 um) pitch. In the array, copies 1 to 3 land their north and south
+pins 0.030, 0.012 and 0.042 um off the M5 tracks that start at copy 0, and
+their M7 landings and M9 straps at other phases as well, so a chip with one
+track pattern a layer cannot reach their pins.
+
+Outline 1.1
+~~~~~~~~~~~
+
+The 1.1 outline puts every copy of the array on one track and site grid.
+Its width is a whole multiple of 8.64 um, the least common multiple of the
+placement site (0.054 um) and the pitches of the vertical layers M1 and M3
+(0.036 um), M5 (0.048 um), M7 (0.064 um) and M9 (0.080 um). Fifteen of
+these give 129.600 um, the multiple closest to release 1.0's width. The
+height is 742 rows of 0.27 um, 200.340 um, which keeps release 1.0's die
+area within 0.04% (25,964 against 25,973 um2). With the same 2.16 um margin
+on every side the core is 125.280 x 196.020 um (2,320 sites by 726 rows,
+24,557 um2). The netlist with scan flip-flops has 8,423.1 um2 of cells, the
+taps 87.3 um2 and the macros 4,770.8 um2, so the floorplan starts at 54.08%
+utilization. The outline is in ``flow/outline_1_1.tcl``.
+
+Note that this outline is 1.5458 times as tall as it is wide, not 1.5. On
+the same grid, an aspect of exactly 1.5 needs 720 rows (129.600 x
+194.400 um, 25,194 um2), which would start at 55.7%. The die area of the
+1.1 outline is fixed by the locked limits, which keep release 1.0's area,
+and we build it as they state.
+
+Places
+~~~~~~
+
+Both outlines place the macros by the same rules, counted from the core's
+edges, so only the figures differ. For the 1.1 outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lower left (um)
+     - Orientation
+   * - probability store
+     - 2.160, 156.144
+     - MY, pins east
+   * - rate table, high half
+     - 2.160, 105.024
+     - MY, pins east
+   * - rate table, low half
+     - 2.160, 53.904
+     - MY, pins east
+   * - group buffer
+     - 119.080, 170.160
+     - R0, pins west
+   * - survivor store, bank 0
+     - 53.244, 19.440
+     - MY, pins east
+   * - survivor store, bank 1
+     - 97.146, 19.440
+     - R0, pins west
+
+Channels:
 
 - the west column stands flush with the core's west edge, the probability
-  store above the two rate tables, with 4.32 um between macros and 144.2 um
-  of height in all
+  store at the top of the core and the two rate tables below it, with
+  4.32 um between macros and 144.2 um of height in all
 - every macro has a 1.08 um halo, and every macro edge without pins a hard
   channel of 4.32 um free of logic
 - the mouth between the two rate tables has a 5.4 um soft blockage
-- the survivor macros stand 17.28 um above the south edge, under lanes 0
-  and 1 and lanes 2 and 3, their pins facing each other
-- the ring pins lie on M4 below the west column, from y = 2.4 to 14.8 um at
-  a 0.384 um pitch, so that they face logic and never a macro
+- the survivor macros stand 17.28 um above the core's south edge, centred
+  under lanes 0 and 1 and under lanes 2 and 3, their pins facing each other
+- the group buffer stands in the core's north-east corner
+- the ring pins lie on M4 below the west column, from y = 2.460 to
+  14.748 um at a 0.384 um pitch, so that they face logic and never a macro
 
 The data flow runs north to south and the rate row runs west to east:
 
@@ -738,8 +827,8 @@ The data flow runs north to south and the rate row runs west to east:
 - the builder, ring node and bridge sit east of the probability store in the
   north band, and the stream input, group buffer and sequencer in the
   north-east
-- the four lanes are columns east of the rate tables, each taking its
-  coefficients from the north and sending its survivor records south
+- the four lanes are east of the rate tables, each taking its coefficients
+  from the north and sending its survivor records south
 - the survivor macros sit in the south band under the lanes, with the
   tracebacks and the stream output between them and the south edge
 
@@ -777,19 +866,102 @@ the west pins and its output register next to the east pins. Signals are
 routed on M1 to M6. M7 is kept clear for the chip's routes except for via
 landings, and M8 and M9 carry power.
 
+Every pin is centred on the kit's track of its layer, counted from the die's
+origin: north and south pins at x = 0.012 + k x 0.048 um on M5, and ring pins
+at y = 0.012 + k x 0.048 um on M4. In the 1.1 outline the width is a whole
+number of these pitches, so the pins of every copy of the array lie on one
+track pattern that starts at the array's origin.
+
 Power grid
 ----------
 
 - Rails on M1 and M2 follow the cell rows.
-- Straps on M5 and M6 run over the core and over the macros.
+- Straps on M5 and M6 run over the core and over the macros, at a pitch of
+  5.76 um a net. VSS and VDD M5 straps are centred at x = 3.6 + k x 2.88 um,
+  which is on an M7 track.
 - Straps on M8 and M9 cross the whole block and carry the block's power
   pins.
-- M7 holds only the via landings of the M6 to M8 stacks, on the M8 strap
-  pitch, so the chip keeps the M7 tracks between them.
+- M7 holds only the via landings of the M5 to M8 stacks, under the M5
+  straps and on the M8 strap pitch, so the chip keeps the M7 tracks between
+  them.
+
+In the 1.1 outline the grid also joins the array into one supply pattern:
+
+- the M9 straps of each net are 10.8 um apart, one twelfth of the width,
+  and each is centred on an M9 track (VSS at x = 2.996 + k x 10.8 um, VDD
+  at x = 7.796 + k x 10.8 um), so the straps of abutted copies continue at
+  the same pitch across every seam. Twelve straps of each net fit the core
+  at this pitch. At 8.64 um only fourteen VDD straps fit, which broke the
+  pattern at the seams, and at 12.96 um the worst drop was 2.40% against
+  2.28%.
+- the M8 straps run from the west edge to the east edge, at the same heights
+  in every copy, so they meet those of the neighbours
+- the M7 landings lie on the M7 track grid of the die, whose width is a
+  whole number of M7 pitches, so they fall on the same tracks in every copy
+
+The 1.0 outline keeps its M9 straps at 11.52 um (VSS at x = 5.04 +
+k x 11.52 um, VDD 5.76 um east of each) and its M8 straps within the core.
 
 The static drop must stay within 3% on each rail at the SS corner, with
 1.5 mW for each macro and the logic's power from the workload run's
 activity, fed at the M9 pins.
+
+Spare cells
+-----------
+
+The 1.1 layout carries spare cells for metal-only changes. They are sized
+for three changes of the size of a guard on the bridge's command queue,
+which needs about ten flip-flops and forty gates, and are spread in seven
+clusters so that every unit has one nearby.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Placed at the register centroid of
+     - Scan flip-flops
+     - Gates
+   * - ``lane0`` to ``lane3``
+     - ``gen_lane[n].u_lane``
+     - 4 on ``clk`` each
+     - 16 each
+   * - ``sequencer``
+     - ``u_sequencer``
+     - 5 on ``clk``
+     - 20
+   * - ``bridge``
+     - ``u_ring_bridge``
+     - 5 on ``clk``, 5 on ``ring_clk``
+     - 24
+   * - ``output``
+     - ``u_stream_output`` and the tracebacks
+     - 5 on ``clk``
+     - 20
+   * - total
+     -
+     - 36
+     - 128
+
+Every cluster holds two each of NAND2, NOR2, inverters and AO22 (a
+multiplexer with an inverter), and one each of AND2, OR2, AO21, OA21, OA22,
+XOR2, XNOR2 and a full adder. The sequencer, bridge and output clusters hold
+a few more of the simple gates. The flip-flops are ``SDFHx1`` scan flops, the
+kit's only scan flop, with an inverting output and no reset.
+
+- Each spare gate has its own ``TIELOx1`` tie cell, which holds every input
+  low, and each spare flip-flop has one on its data input.
+- A spare flip-flop is clocked from its domain's clock tree, ungated, takes
+  ``scan_en`` on its scan enable and is stitched into its domain's chain like
+  any other flip-flop.
+- The clusters are placed after the trial placement of the scan stage,
+  legalized, and then fixed. The gates and ties are ``dont_touch``, so that
+  placement and repair neither move nor remove them. The flip-flops are
+  fixed but not ``dont_touch``, because the clock tree must reach their clock
+  pins.
+- The flow lists every spare, its tie and its place, and the spare-cell check
+  holds the routed layout to that list.
+
+The integration note says how a metal-only change uses them.
 
 Timing budgets
 --------------
