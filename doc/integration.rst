@@ -7,8 +7,9 @@ north edge and its own token packer stream on the south edge, and the four
 share one register ring that passes through them from west to east. The
 ports and formats are in the interface note, and the pin placement is in the
 specification, section Floorplan. This note describes release 1.1, the 1.1
-outline. Its figures name run r11, the whole sign-off of that outline. The
-figures of release 1.0 are in its own run records (r09 and r10).
+outline. Its figures name run r11, the whole sign-off of that outline, and
+the release run r12 repeated them exactly. The figures of release 1.0 are in
+its own run records (r09 and r10).
 
 Outline and track grid
 ----------------------

@@ -1,6 +1,135 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of ``trellis_optimizer`` is commit ``a2645b3``. It was
+signed off by run r12: ``make signoff`` of the 1.1 outline with ``signoff
+run --release``, from a clean checkout with the locked limits in place and
+empty build folders. The run gave SIGNOFF PASS with the release bars, the
+lock, goals (the 1.1 die area among them), record and rebuilt checks
+passing, and every own check passed. Beside it, run r13 rebuilt release
+1.0's outline from the same commit and gave SIGNOFF PASS with its own die
+area and views (the run records of r12 and r13).
+
+What changed against 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is unchanged, frozen since release 1.0. The layout changed:
+
+- The outline is 129.600 x 200.340 um, 15 x 8.64 um wide and 742 rows
+  tall, so four abutted copies lie on one track and site grid and every pin
+  sits on the kit's track of its layer (G1). Die area 25,964 um2 against
+  25,973 um2.
+- The M9 straps are 10.8 um apart, one twelfth of the width, and the M8
+  straps reach both side edges, so the array forms one supply pattern.
+- 164 spare cells for metal-only changes (36 scan flip-flops and 128 gates
+  in seven clusters, each with its tie cell), fixed at the register
+  centroids of the lanes, the sequencer, the bridge and the output side
+  (G2).
+- The trial chip route runs on one track pattern a layer, and two new own
+  checks hold the grid and seams of four abutted copies and the spare cells.
+- ``make OUTLINE=1_0`` still builds release 1.0 to the same GDS and views.
+  No change of this release reaches that outline's layout.
+
+Views handed off
+~~~~~~~~~~~~~~~~
+
+The views that the chip reads as text are committed in handoff/1_1, and the
+rebuilt check of r12 found each equal to the one that the run built: the
+LEF abstract, the late and early Liberty view at SS, TT and FF, and the
+pin-order file. Release 1.0's views are in handoff/1_0, and r13 found them
+equal to its rebuild. ``make handoff`` builds the rest, and the run record
+gives the SHA-256 of every built view.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured in r12
+   * - core clock, setup at SS
+     - 900 MHz
+     - +36.1 ps
+   * - hold, SS / TT / FF
+     - 8 ps uncertainty
+     - +29.3 / +23.2 / +14.9 ps
+   * - scan shift at 100 MHz, setup / hold
+     -
+     - +781.7 / +14.9 ps
+   * - ``scan_en`` in shift mode, setup / hold at FF
+     - 5 ns budget
+     - +4.03 ns / +40 ps
+   * - clock insertion and skew at SS
+     - 350 ps, 80 ps
+     - clk 243.1 and 18.5 ps, ring_clk 223.9 and 13.7 ps
+   * - SLVT share
+     - 35%
+     - 21.1%
+   * - die area
+     - 25,963.5 to 25,964.5 um2
+     - 25,964 um2 (129.600 x 200.340 um)
+   * - chip grid, four abutted copies
+     - one track pattern a layer
+     - 884 of 884 pins on the kit's tracks, M8 and M9 straps across 3 seams
+   * - M7 over the block
+     - clear for the chip
+     - 1,805 of 2,025 tracks free
+   * - static IR drop
+     - 3% a rail
+     - 2.28% VSS, 1.86% VDD
+   * - spare cells
+     - three changes of 10 flops and 40 gates
+     - 36 flops, 128 gates, all tied and fixed
+   * - lane rate, group latency
+     - 18 cycles, 53 cycles
+     - 18, 49 cycles
+   * - coverage
+     - 90% lines and branches
+     - 100%, 99.6%
+   * - mutants
+     - 85% of 30, 70% of 20
+     - 93.3%, 85%
+   * - Liberty views against the block, SS / TT / FF
+     - 10 ps
+     - 5.7 / 5.3 / 6.2 ps
+   * - ring hop hold at FF, views / flat
+     -
+     - 69.2 / 70.3 ps
+   * - power, workload at SS
+     -
+     - 35.1 mW
+
+Open or weak
+~~~~~~~~~~~~
+
+- G3: the scan chains are stitched on a trial placement and not reordered
+  on the final one, which costs hold buffers and wire between lanes. It is
+  left for the release that recovers area and power.
+- The locked 1.1 outline is 1.5458 times as tall as it is wide, where the
+  requirements ask for 1.5, and the locked planned size is 100,000 cells
+  against about 50,000 in the requirements. Both are the project's own rows
+  in signoff/pending.
+- The worst static drop rose from 1.83% to 2.28% on VSS, at the group
+  buffer, with fewer M9 straps over the narrower core than in release 1.0.
+- The macros have typical-only timing views, taken at SS and FF with a 10%
+  derate. Every arc and path through a macro is an estimate.
+- The sign-off DRC deck checks a draw of the die's windows in each run, not
+  all of them, and the kit states no antenna rules.
+- Five mutants survive sign-off's mutant check (0, 9, 90, 93 and 104).
+  None changes what the interface note fixes at the ports.
+- At most eight builds and swaps may wait in the bridge, as the interface
+  note states, and the block does not guard against more. The spare cells
+  are sized for that guard as a metal-only change.
+- A used spare flip-flop serves only its own clock domain, and the change
+  that uses spares is not in the RTL, so the bench sees it only once the RTL
+  carries it (the integration note, section Spare cells).
+- Setup at SS has 36.1 ps of margin and hold at FF 14.9 ps.
+
 Release 1.0
 -----------
 
@@ -14,8 +143,9 @@ goals, record and rebuilt checks passing, and every own check passed
 Views handed off
 ~~~~~~~~~~~~~~~~
 
-The views that the chip reads as text are committed in handoff/, and the
-rebuilt check of r10 found each equal to the one that the run built:
+The views that the chip reads as text are committed in handoff/ (handoff/1_0
+from release 1.1 on), and the rebuilt check of r10 found each equal to the
+one that the run built:
 
 - the LEF abstract, ``trellis_optimizer.lef``
 - the late and early Liberty view at SS, TT and FF,
@@ -97,7 +227,7 @@ Open or weak
   note states. The bench never sends more, and the block does not guard
   against it.
 - The block is not a whole number of M5 pitches wide, so each abutted copy
-  needs its own M5 track pattern in the chip's router.
+  needs its own M5 track pattern in the chip's router (closed in 1.1).
 - Setup at SS has 39.0 ps of margin, bound by the lanes' quantizer and
   distortion stages, and hold at FF 13.5 ps, bound by scan-in ports and
   scan hops.

@@ -18,8 +18,11 @@ The block builds in two outline variants from one commit. The 1.1 outline
 default; the 1.0 outline (131.598 x 197.370 um) is kept so that release 1.0
 rebuilds exactly. Every 1.1 figure comes from run r11, the whole `make
 signoff` of the 1.1 outline at commit `83ea0e2`, recorded with the report
-lines behind each figure in runs/r11_outline_1_1.rst. The 1.0 figures are
-those of release 1.0's run r10. "Sign-off" marks a figure of the sign-off
+lines behind each figure in runs/r11_outline_1_1.rst. The release run r12
+from a clean checkout of commit `a2645b3` built the same GDS and gave the
+same figures (runs/r12_release_1_1.rst). The 1.0 figures are those of
+release 1.0's run r10, which r13 repeated from commit `a2645b3` to the same
+GDS (runs/r13_outline_1_0.rst). "Sign-off" marks a figure of the sign-off
 command, "own check" one of the project's checks in the same run. SS is
 0.63 V and 100 C, with 5% OCV.
 
@@ -53,14 +56,16 @@ command, "own check" one of the project's checks in the same run. SS is
 
 ## Status
 
-- The 1.1 outline is signed off in the working tree by run r11: SIGNOFF
-  PASS but for the rebuilt check, which had no committed 1.1 views to
-  compare until they were committed from that run, and every own check
-  passed. The release run of 1.1 and the whole run of 1.0 from one clean
-  checkout follow.
-- Release 1.0 is commit `40a6307`, signed off by run r10. The 1.0 outline
-  still rebuilds from the newest commit with `make OUTLINE=1_0`, to the same
-  GDS and views.
+- Release 1.1 is commit `a2645b3`, signed off by run r12: `make signoff`
+  of the 1.1 outline with the release bars (`signoff run --release`) from a
+  clean checkout with the locked limits in place gave SIGNOFF PASS, with the
+  lock, goals (die area 25,964 um2), record and rebuilt checks passing, and
+  every own check passed (runs/r12_release_1_1.rst, doc/release_notes.rst).
+- Release 1.0 is commit `40a6307`, signed off by run r10. Run r13, side by
+  side with r12 in the same checkout, rebuilt it with `make signoff
+  OUTLINE=1_0` and gave SIGNOFF PASS with its own die area and views, and a
+  GDS and views with r10's SHA-256. Its grid check and one-pattern trial
+  route fail, as G1 states of that outline.
 - Closed in 1.1: the outline on the chip's grid (G1) and spare cells for
   metal-only changes (G2), in the design review. Every target of the
   specification holds in both outlines.
@@ -72,6 +77,8 @@ command, "own check" one of the project's checks in the same run. SS is
     requirements ask for 1.5, and the locked planned size is 100,000 cells
     against about 50,000 in the requirements. Both stand in signoff/pending
     as the project's own rows; neither changes a check.
+  - The worst static drop is 2.28% on VSS, against 1.83% in release 1.0,
+    at the group buffer, with twelve M9 straps a net over the 1.1 core.
   - The macros are timed from their typical-only views with a 10% derate,
     so every figure that passes through a macro is an estimate.
   - The sign-off DRC deck checks a draw of the die's windows each run. The
