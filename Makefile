@@ -2,10 +2,10 @@ TOP := trellis_optimizer
 THREADS := 4
 
 # OUTLINE VARIANT
-# Release 1.1's outline is the default. Release 1.0's stays buildable with
-# OUTLINE=1_0, and each variant builds in a folder of its own.
-OUTLINES := 1_0 1_1
-OUTLINE ?= 1_1
+# Release 1.2's outline is the default. Those of releases 1.1 and 1.0 stay
+# buildable with OUTLINE=1_1 and OUTLINE=1_0, each in a folder of its own.
+OUTLINES := 1_0 1_1 1_2
+OUTLINE ?= 1_2
 ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
 $(error OUTLINE must be one of: $(OUTLINES))
 endif
@@ -42,10 +42,11 @@ include scripts/array.mk
 include scripts/grid.mk
 include scripts/spares.mk
 
-# The track grid check runs on both outlines, and release 1.0's fails it as
-# the review of that release found. Only the 1.1 outline has spare cells.
-CHECKS += check-grid
-ifeq ($(OUTLINE),1_1)
+# The floorplan and track grid checks run on every outline. Release 1.1's
+# fails the first, on its aspect, and release 1.0's the second, as the
+# reviews of those releases found. Release 1.0's outline has no spare cells.
+CHECKS += check-floorplan check-grid
+ifneq ($(OUTLINE),1_0)
 CHECKS += check-spares
 endif
 

@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set target_utilization 0.54
 set aspect 1.5
-set core_margin 2.16
 set row_height 0.27
 set site_width 0.054
 set m4_pitch 0.048                ;# macro y and ring pins stay on M4 tracks
@@ -13,6 +12,11 @@ set tap_distance 25
 # Largest multiple of step not above value, on the manufacturing grid
 proc snap {value step} {
   return [expr {round(floor($value / $step + 1e-6) * $step * 1000.0) / 1000.0}]
+}
+
+# Smallest multiple of step not below value
+proc snap_up {value step} {
+  return [expr {round(ceil($value / $step - 1e-6) * $step * 1000.0) / 1000.0}]
 }
 
 proc microns {dbu} {
@@ -41,9 +45,13 @@ set tap [$db findMaster $tap_master]
 set tap_area [expr {[microns [$tap getWidth]] * [microns [$tap getHeight]]}]
 
 # OUTLINE
-# The tap count follows from the core width, so the size is solved a few
-# times over. Taps alternate between rows, one every two tap distances.
+# The outline file of the variant fixes the core margin and the core. The
+# size that the margin and the target utilization give is derived beside it
+# for the log. The tap count follows from the core width, so the size is
+# solved a few times over. Taps alternate between rows, one every two tap
+# distances.
 set outline_file $::env(OUTLINE)
+source $outline_file
 set derived_file $layout_dir/outline.tcl
 set tap_estimate 0.0
 for {set pass 0} {$pass < 4} {incr pass} {
@@ -68,15 +76,7 @@ set file [open $derived_file w]
 puts $file "set core_width $derived_width"
 puts $file "set core_height $derived_height"
 close $file
-# A frozen outline wins over the derived one
-if {[file exists $outline_file]} {
-  source $outline_file
-  puts "Outline: frozen core $core_width x $core_height um (derived $derived_width x $derived_height)"
-} else {
-  set core_width $derived_width
-  set core_height $derived_height
-  puts "Outline: derived core $core_width x $core_height um"
-}
+puts "Outline: frozen core $core_width x $core_height um, margin $core_margin um (derived $derived_width x $derived_height)"
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_x0 $core_margin
@@ -137,11 +137,14 @@ set group_buffer_x [expr {$core_x1 - $width}]
 place_macro -macro_name [$group_buffer getName] \
   -location [list $group_buffer_x [snap [expr {$core_y1 - $height}] $m4_pitch]] -orientation R0 -exact
 
-# Survivor macros under lanes 0-1 and 2-3, pins facing each other
+# Survivor macros under lanes 0-1 and 2-3, pins facing each other. Their
+# y is rounded up on a 2.16 um grid from the die's origin, on the row and
+# M4 grids, so that the south band keeps room for the ring pins whatever
+# the core margin.
 set south_band 17.28
 set lanes_x0 [expr {$column_right + $channel}]
 set lane_width [expr {($core_x1 - $lanes_x0) / 4.0}]
-set survivor_y [snap [expr {$core_y0 + $south_band}] 2.16]
+set survivor_y [snap_up [expr {$core_y0 + $south_band}] 2.16]
 lassign [macro_size $survivor_0] width height
 set x [snap [expr {$lanes_x0 + $lane_width - $width / 2}] $site_width]
 place_macro -macro_name [$survivor_0 getName] -location [list $x $survivor_y] -orientation MY -exact

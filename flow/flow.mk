@@ -3,7 +3,7 @@ LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= build/synth/trellis_optimizer.v
 LAYOUT_SDC ?= constraints/trellis_optimizer_func.sdc
 LAYOUT_THREADS ?= 4
-LAYOUT_OUTLINE ?= flow/outline_1_1.tcl
+LAYOUT_OUTLINE ?= flow/outline_1_2.tcl
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 

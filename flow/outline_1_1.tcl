@@ -1,7 +1,8 @@
 # OUTLINE
-# Die 129.600 x 200.340 um with the 2.16 um margin all round. The width is
+# Die 129.600 x 200.340 um with a 2.16 um margin all round. The width is
 # 15 x 8.64 um, the least common multiple of the site and the vertical
 # pitches, and the height is 742 rows.
+set core_margin 2.16
 set core_width 125.28
 set core_height 196.02
 # The locked outline keeps release 1.0's area on whole rows, which makes it
@@ -12,12 +13,12 @@ set outline_aspect 1.5458
 # M9 straps at a pitch that divides the width, each centred on an M9 track
 # of the die, so that abutted copies continue one strap pattern. Twelve
 # straps of each net fit the core at 10.8 um, with VSS centred at
-# 2.996 um + k x 10.8 um and VDD 4.8 um east of each; fifteen at 8.64 um
-# would leave the last VDD strap outside the core. At 10.8 um the worst drop
-# on VSS is 2.28%, against 2.40% at 12.96 um.
+# 2.996 um + k x 10.8 um from the die's origin and VDD 4.8 um east of each;
+# fifteen at 8.64 um would leave the last VDD strap outside the core. At
+# 10.8 um the worst drop on VSS is 2.28%, against 2.40% at 12.96 um.
 set m9_pitch 10.8
 set m9_spacing 3.2
-set m9_offset 0.836
+set m9_offset 2.996
 # M8 straps run to both side edges and meet those of the next copy
 set m8_extension -extend_to_boundary
 

@@ -3,10 +3,10 @@ name = "trellis_optimizer-$outline"
 design = "design.json"
 
 # OUTLINE VARIANT
-# 1_1 is the current outline and 1_0 that of release 1.0; each builds in
-# its own folder (make OUTLINE=1_0)
+# 1_2 is the current outline, and 1_1 and 1_0 those of releases 1.1 and
+# 1.0; each builds in its own folder (make OUTLINE=1_1)
 [vars]
-outline = "1_1"
+outline = "1_2"
 
 [files]
 synth = "build/$outline/synth/trellis_optimizer.v"
