@@ -45,7 +45,7 @@ layout-picture: $(LAYOUT_DIR)/final.def
 # FLOORPLAN CHECK
 # Utilization is held at the scan stage, before repairs add cells, and the
 # rest on the placed design.
-CHECK_FLOORPLAN = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_OUTLINE=$(LAYOUT_OUTLINE) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+CHECK_FLOORPLAN = PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 check-floorplan: $(LAYOUT_DIR)/place.odb
 	CHECK_STAGE=floorplan CHECK_DEF=$(LAYOUT_DIR)/scan.def $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/check_floorplan.log 2>&1 \
@@ -54,7 +54,9 @@ check-floorplan: $(LAYOUT_DIR)/place.odb
 		|| { grep "^FAIL" $(LAYOUT_DIR)/check_placement.log; tail -3 $(LAYOUT_DIR)/check_placement.log; exit 1; }
 	grep -h "^check_floorplan" $(LAYOUT_DIR)/check_floorplan.log $(LAYOUT_DIR)/check_placement.log
 
-# A copy of the placed DEF with ring_in_valid one track higher must fail
+# Copies of the placed DEF must fail: one with ring_in_valid one track
+# higher, one with ring_in_data[0] and ring_out_data[0] 0.204 um below the
+# lowest row. The DEF may escape the brackets of a bus bit.
 check-floorplan-selftest: $(LAYOUT_DIR)/place.odb
 	awk '/^ *- ring_in_valid /{pin = 1} pin && /PLACED|FIXED/{sub(/\( [0-9-]+ [0-9-]+ \)/, "( " $$4 " " $$5 + 48 " )"); pin = 0} {print}' \
 		$(LAYOUT_DIR)/place.def > $(LAYOUT_DIR)/moved_ring_pin.def
@@ -62,6 +64,17 @@ check-floorplan-selftest: $(LAYOUT_DIR)/place.odb
 		echo "check-floorplan-selftest: a moved ring pin passed the check"; exit 1; \
 	fi
 	grep "^FAIL" $(LAYOUT_DIR)/selftest.log
+
+	awk '$$1 == "ROW" && (core_y0 == "" || $$5 < core_y0) {core_y0 = $$5} /^PINS /{pins = 1} /^END PINS/{pins = 0} \
+		pins && $$1 == "-" {name = $$2; gsub(/\\/, "", name); pin = name == "ring_in_data[0]" || name == "ring_out_data[0]"} \
+		pin && /PLACED|FIXED/{sub(/\( [0-9-]+ [0-9-]+ \)/, "( " $$4 " " core_y0 - 204 " )"); pin = 0} {print}' \
+		$(LAYOUT_DIR)/place.def > $(LAYOUT_DIR)/ring_pins_below_core.def
+	if CHECK_STAGE=place CHECK_DEF=$(LAYOUT_DIR)/ring_pins_below_core.def $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/selftest_below_core.log 2>&1; then \
+		echo "check-floorplan-selftest: ring pins below the core passed the check"; exit 1; \
+	fi
+	grep "^FAIL" $(LAYOUT_DIR)/selftest_below_core.log
+	grep -q "^FAIL ring_in_data\[0\] is below the core" $(LAYOUT_DIR)/selftest_below_core.log \
+		|| { echo "check-floorplan-selftest: no FAIL line for ring_in_data[0] below the core"; exit 1; }
 
 # CLOCK TREE, ROUTING AND FINISH
 .PHONY: cts route final abstract gds handoff

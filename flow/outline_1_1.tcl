@@ -5,9 +5,6 @@
 set core_margin 2.16
 set core_width 125.28
 set core_height 196.02
-# The locked outline keeps release 1.0's area on whole rows, which makes it
-# 1.5458 times as tall as it is wide rather than 1.5
-set outline_aspect 1.5458
 
 # POWER GRID
 # M9 straps at a pitch that divides the width, each centred on an M9 track

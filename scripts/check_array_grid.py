@@ -286,6 +286,28 @@ def check_m9(supplies, width, faults):
     return figures
 
 
+def check_m9_tracks(supplies, tracks, faults):
+    if "M9" not in tracks:
+        faults.append(("the kit has no M9 tracks", 1))
+        return 0, 0
+    off = defaultdict(list)
+    checked = 0
+    for net in sorted(supplies):
+        centres = sorted({(shape[1] + shape[3]) / 2 for shape in supplies[net]["shapes"] if shape[0] == "M9"})
+        checked += len(centres)
+        for centre in centres:
+            distance = residual(centre, tracks["M9"]["x"])
+            if distance:
+                off[(net, distance)].append(centre)
+    offset, pitch = tracks["M9"]["x"][0]
+    for (net, distance), centres in sorted(off.items()):
+        listed = ", ".join(um(centre) for centre in centres[:NAMES_PER_FAULT])
+        faults.append((f"{counted(len(centres), net + ' M9 strap')} {um(distance)} um off the M9 tracks "
+                       f"(x = {um(offset)} + k x {um(pitch)} um from the die's origin): centres at x {listed}"
+                       + (", ..." if len(centres) > NAMES_PER_FAULT else ""), len(centres)))
+    return checked, sum(len(centres) for centres in off.values())
+
+
 # M7 LANDINGS
 def check_m7(obstructions, width, tracks, faults):
     landings = [shape for shape in obstructions if shape[0] == "M7"]
@@ -305,6 +327,22 @@ def check_m7(obstructions, width, tracks, faults):
             faults.append((f"M7 landings of copy {copy} sit {um(shift)} um further along the M7 tracks than "
                            f"those of copy 0 (pitch {um(pitch)} um)", len(landings)))
     return len(landings), phases
+
+
+def check_m7_tracks(obstructions, tracks, faults):
+    if "M7" not in tracks:
+        return 0  # check_m7 reports the missing tracks
+    off = defaultdict(list)
+    for _, x0, y0, x1, y1 in sorted(shape for shape in obstructions if shape[0] == "M7"):
+        distance = residual((x0 + x1) / 2, tracks["M7"]["x"])
+        if distance:
+            off[distance].append(f"x {um((x0 + x1) / 2)} y {um(y0)}-{um(y1)}")
+    offset, pitch = tracks["M7"]["x"][0]
+    for distance, places in sorted(off.items()):
+        listed = ", ".join(places[:NAMES_PER_FAULT]) + (", ..." if len(places) > NAMES_PER_FAULT else "")
+        faults.append((f"{counted(len(places), 'M7 landing')} {um(distance)} um off the M7 tracks "
+                       f"(x = {um(offset)} + k x {um(pitch)} um from the die's origin): {listed}", len(places)))
+    return sum(len(places) for places in off.values())
 
 
 # REPORT
@@ -339,7 +377,9 @@ def main():
     checked, off_grid = check_pins(pins, width, height, tracks, faults)
     m8_count, m8_broken = check_m8(supplies, width, faults)
     m9_figures = check_m9(supplies, width, faults)
+    m9_checked, m9_off_track = check_m9_tracks(supplies, tracks, faults)
     landing_count, phases = check_m7(obstructions, width, tracks, faults)
+    landings_off_track = check_m7_tracks(obstructions, tracks, faults)
 
     shifts = " ".join(f"{layer} {um(width % tracks[layer]['x'][0][1])}"
                       for layer in sorted(DIRECTIONS, key=lambda name: int(name[1:]))
@@ -355,7 +395,10 @@ def main():
     for net, pitch, divides in m9_figures:
         pitch_text = um(pitch) if pitch is not None else "uneven"
         print(f"FIGURE grid_m9_pitch_um {net} {pitch_text} divides_width {'yes' if divides else 'no'}")
+    print(f"FIGURE grid_m9_straps_checked {m9_checked}")
+    print(f"FIGURE grid_m9_straps_off_track {m9_off_track}")
     print(f"FIGURE grid_m7_landings {landing_count}")
+    print(f"FIGURE grid_m7_landings_off_track {landings_off_track}")
     if phases:
         print("FIGURE grid_m7_landing_phases_um " + " ".join(
             f"copy{copy} {'/'.join(um(phase) for phase in copy_phases[:4])}"
@@ -369,8 +412,8 @@ def main():
     if faults:
         return 1
     print(f"PASS {checked} pins of {COPIES} abutted copies lie on the kit's tracks, {m8_count} M8 straps a copy "
-          f"continue across {COPIES - 1} seams, the M9 straps repeat as one pattern, "
-          f"and the {landing_count} M7 landings keep one phase")
+          f"continue across {COPIES - 1} seams, the {m9_checked} M9 straps repeat as one pattern on the die's "
+          f"M9 tracks, and the {landing_count} M7 landings keep one phase on the die's M7 tracks")
     return 0
 
 

@@ -55,13 +55,6 @@ proc setting {file name} {
   }
   return $value
 }
-set target_utilization [setting floorplan.tcl target_utilization]
-set aspect [setting floorplan.tcl aspect]
-# An outline that the locked limits fix by its area states its own aspect
-set outline_file [file tail $::env(CHECK_OUTLINE)]
-if {![catch {setting $outline_file outline_aspect} value]} {
-  set aspect $value
-}
 set channel [setting floorplan.tcl channel]
 set row_halo [setting floorplan.tcl row_halo]
 set tolerance 0.005
@@ -82,9 +75,18 @@ set die [rect_box [$block getDieArea]]
 set core [rect_box [$block getCoreArea]]
 lassign $die die_x0 die_y0 die_x1 die_y1
 lassign $core core_x0 core_y0 core_x1 core_y1
-set die_aspect [expr {($die_y1 - $die_y0) / ($die_x1 - $die_x0)}]
-check [expr {abs($die_aspect - $aspect) <= 0.01 * $aspect}] \
-  [format "die %.3f x %.3f um, aspect %.4f (target %s)" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $die_aspect $aspect]
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+
+# Outline figures of the requirements, not of the flow
+set aspect 1.5
+set row_height 0.27
+set utilization_band {0.535 0.545}
+
+set height_off [expr {$die_height - $aspect * $die_width}]
+check [expr {abs($height_off) <= $row_height + 1e-6}] \
+  [format "die %.3f x %.3f um, aspect %.4f, height %+.3f um off %s x width (within a row, %.2f um)" \
+     $die_width $die_height [expr {$die_height / $die_width}] $height_off $aspect $row_height]
 
 set area 0.0
 set macros {}
@@ -100,10 +102,46 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
 if {$stage eq "floorplan"} {
-  check [expr {abs($utilization - $target_utilization) <= 0.01}] \
-    [format "utilization at the floorplan %.2f%% (target %.0f%% within a point)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+  lassign $utilization_band lowest highest
+  check [expr {$utilization >= $lowest && $utilization <= $highest}] \
+    [format "utilization at the floorplan %.2f%% (band %.1f%% to %.1f%%)" [expr {100 * $utilization}] [expr {100 * $lowest}] [expr {100 * $highest}]]
 } else {
   puts [format "INFO utilization after placement %.2f%%" [expr {100 * $utilization}]]
+}
+
+# Every ring pin faces a row
+set ring_pins {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^ring_(in|out)_} [$bterm getName]]} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      lassign [box $shape] -> shape_y0 -> shape_y1
+      lappend ring_pins [list [$bterm getName] $shape_y0 $shape_y1]
+    }
+  }
+}
+set outside 0
+foreach pin $ring_pins {
+  lassign $pin name py0 py1
+  if {$py0 < $core_y0} {
+    set place below
+  } elseif {$py1 > $core_y1} {
+    set place above
+  } else {
+    continue
+  }
+  incr outside
+  check 0 [format "%s is %s the core (y %.3f to %.3f um, core %.3f to %.3f um)" $name $place $py0 $py1 $core_y0 $core_y1]
+}
+set ring_names [lsort -unique [lmap pin $ring_pins {lindex $pin 0}]]
+if {[llength $ring_names] == 0} {
+  check 0 "ring pins lie within the core's height (no ring pin)"
+} elseif {$outside == 0} {
+  set heights [lsort -real [concat {*}[lmap pin $ring_pins {lrange $pin 1 2}]]]
+  check 1 [format "%d ring pins lie within the core's height, y %.3f to %.3f um (core %.3f to %.3f um)" \
+    [llength $ring_names] [lindex $heights 0] [lindex $heights end] $core_y0 $core_y1]
 }
 
 # MACROS
