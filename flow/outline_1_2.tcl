@@ -17,6 +17,14 @@ set m9_offset 2.996
 # M8 straps run to both side edges and meet those of the next copy
 set m8_extension -extend_to_boundary
 
+# The group buffer reaches M8 only along the one or two M5 straps of each
+# net that cross its pins. With M8 straps of a net 11.52 um apart, its
+# corner of the core lay up to 9.7 um along M5 from a stack of its net and
+# set the worst drop. A strap every 2.88 um, each net every 5.76 um, keeps
+# every stack landing in the gaps between M6 straps.
+set m8_pitch 5.76
+set m8_spacing 1.28
+
 # SPARE CELLS
 # A cluster beside the register centroid of each unit: unit name, register
 # patterns, spare flops on clk, spare flops on ring_clk, extra gates. Every

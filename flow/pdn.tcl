@@ -15,6 +15,8 @@ set_voltage_domain -power VDD -ground VSS
 set m5_offset 3.6
 set m6_offset 3.6
 set m8_offset 5.04
+set m8_pitch 11.52
+set m8_spacing 4.16
 set m9_pitch 11.52
 set m9_spacing 4.16
 set m9_offset 5.04
@@ -36,7 +38,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.592 -pitch 5.76 -off
 # straps by stacked vias, which leave short M6 and M7 landings at each
 # crossing and the rest of M7 free. M8 straps are centred in the gaps
 # between M6 straps so that those landings clear them.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.16 -pitch 11.52 -offset [from_core $m8_offset] {*}$m8_extension
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $m8_spacing -pitch $m8_pitch -offset [from_core $m8_offset] {*}$m8_extension
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing $m9_spacing -pitch $m9_pitch -offset [from_core $m9_offset]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
