@@ -7,9 +7,10 @@ The reviewers worked concrete cases through the plan, recomputed its budgets
 and reported only faults they could show. The first review's findings are R1
 to R11, the second review's cases are C1 to C4, and the review of the
 signed-off block gave F1 to F5, with F6 and F7 found while they were
-closed. The review of release 1.0 gave G1 to G3. Each fix below is now in
-the specification, and the last column names the run that must keep it
-fixed.
+closed. The review of release 1.0 gave G1 to G3, the review of release 1.1
+G4 and G5, and the review of the 1.2 outline plan H1 to H3. Each fix below is
+now in the specification, and the last column names the run that must keep
+it fixed.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +305,7 @@ off, which release 1.1 closes, and one weakness that stays open.
      - high
      - The 1.1 outline, 129.600 x 200.340 um, is 15 x 8.64 um wide, the
        least common multiple of the site and the vertical pitches, and 742
-       rows tall. Its M9 strap pitch (12.96 um) divides the width and its
+       rows tall. Its M9 strap pitch (10.8 um) divides the width and its
        M8 straps reach both side edges. Release 1.0's outline stays
        buildable as a variant.
      - check-grid (every pin of four copies on the kit's tracks from the
@@ -332,6 +333,122 @@ off, which release 1.1 closes, and one weakness that stays open.
        release that recovers area and power.
      - Hold buffer count and wire length before and after, and the scan
        shift check, in that release.
+
+Review of release 1.1
+---------------------
+
+A fifth review read release 1.1 from its run records r11 to r13, the
+outline and spare-cell scripts, the integration and release notes, the
+layout picture and the worst paths, and ran nothing. It found one fault and
+one weakness, which the 1.2 outline closes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix (or reason for none)
+     - Covering test or run
+   * - G4
+     - The 1.1 outline, 129.600 x 200.340 um, is 1.5458 times as tall as
+       it is wide, where the requirements ask for 1.5 at 54% starting
+       utilization. The locked die area kept release 1.0's area, and on
+       the 8.64 um grid that fixed the wrong height, 5.940 um above 1.5
+       times the width.
+     - high
+     - The 1.2 outline, 129.600 x 194.400 um, is 15 x 8.64 um wide and 720
+       rows tall, exactly 1.5, and a 1.08 um core margin starts it at
+       54.22%. The locked goals hold its die area, width and height. The
+       1.1 outline stays buildable only to rebuild its release.
+     - Locked goals on die area, width and height in the 1.2 release run
+       r15. check-floorplan on the aspect (1.5 within one row) and the
+       starting utilization (53.5% to 54.5%), both fixed from the
+       requirements, which fails on the 1.1 outline (aspect 1.5458,
+       height 5.940 um off) in runs r14 and r16.
+   * - G5
+     - The worst static drop of release 1.1 was 2.28% on VSS (run r12),
+       against 1.83% in release 1.0 (run r10), although its M9 straps were
+       denser (10.8 against 11.52 um). No record said why. The chip's drop
+       adds to the block's.
+     - low
+     - The drop sits at the group buffer, which reaches M8 only along the
+       one or two M5 straps of each net that cross its M4 supply pins, as
+       far as the nearest M5 to M8 stack of the net. With the M8 straps of
+       a net 11.52 um apart from the die's lower edge, its farthest edge
+       lay 5.8 um from a stack in 1.0, 8.8 um in 1.1 and 9.7 um in 1.2.
+       The M9 pitch does not enter. The 1.2 outline sets the M8 straps of
+       each net 5.76 um apart, and its drop fell from 1.69% to 1.05% on
+       VDD and from 1.13% to 0.73% on VSS, with setup at +37.3 ps at SS
+       and hold at +15.8 ps at FF (+27.9 ps and +13.6 ps before). The 1.1
+       and 1.0 outlines keep their M8 straps so that they rebuild their
+       releases.
+     - Sign-off drop of the 1.2 layout in runs r14 and r15. The record of
+       run r14 holds the place, the cause and the figures before and after.
+
+The review also read the spare cells, the grid and seam check, the
+one-pattern trial route and the rebuild of release 1.0, and found them
+sound. The project's pending row on the cells limit had read the locked
+ceiling as the planned size. Sign-off holds the synthesized cells to at
+most 1.5 times the locked ``cells``, which is set at twice the planned size
+because synthesis settings alone move the count by half, so the row is
+dropped.
+
+Review of the 1.2 outline plan
+------------------------------
+
+A sixth review read the plan's floorplan and power sections with the 1.2
+outline, the locked 1.2 goals and the 1.1 floorplan and power scripts, and
+recomputed their arithmetic for a 1.08 um margin. No flow was run. Its
+three findings are all low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix (or reason for none)
+     - Covering test or run
+   * - H1
+     - The floorplan script rounded the survivor macros' y down to a
+       2.16 um grid. With a 1.08 um margin that puts them at 17.28 um, and
+       the 33 ring pins of each side, centred below them, at a 0.384 um
+       pitch from 13.164 down to 0.876 um, with ``ring_in_data[0]`` and
+       ``ring_out_data[0]`` 0.204 um below the first row.
+     - low
+     - The survivor macros' y is the core's lower edge plus the 17.28 um
+       south band, rounded up to the 2.16 um grid from the die's origin,
+       19.44 um in all three outlines. Every ring pin must lie within the
+       core's height. The 1.2 ring pins run from 1.932 to 14.220 um.
+     - The ring-pin rule of check-floorplan, which fails on a copy of the
+       placed design with ``ring_in_data[0]`` and ``ring_out_data[0]``
+       below the first row.
+   * - H2
+     - The power grid counts strap offsets from the core's edge, and the
+       1.1 offsets assumed a 2.16 um margin. A 1.08 um margin is 13.5 M9
+       pitches and 16.875 M7 pitches, so the M9 straps and the M7 landings
+       would leave the die's tracks. Every copy moves alike, so the
+       comparison of copies across the seams would not see it.
+     - low
+     - Each outline file sets the core margin and gives the strap offsets
+       from the die's origin, and the flow subtracts the margin. The grid
+       check holds every M9 strap centre and every M7 landing to the die's
+       own tracks. The 1.2 abstract has its 24 M9 straps on track.
+     - check-grid on the die's tracks, which fails on the 1.1 abstract
+       with its M9 straps moved half a pitch (0.040 um) and on one with
+       its M7 landings moved half a pitch (0.032 um).
+   * - H3
+     - The plan gave the west column as 136 um with channels. That is the
+       three macros alone (42 + 46.8 + 46.8 = 135.6 um). With the two
+       4.32 um channels between them the column is 144.24 um, and
+       148.56 um with the channel beneath.
+     - low
+     - The specification derives the column's height with its channels and
+       the core height free below it, 43.656 um in 1.2 (47.42 um in 1.1).
+     - The specification, section Outline 1.2.
 
 Checked and found sound
 -----------------------

@@ -661,9 +661,10 @@ shift mode ``scan_en`` is 1, both clocks run at 100 MHz and each clock gate
 is open. The RTL ties ``scan_out`` low. Flip-flops are replaced by scan
 flip-flops after the floorplan and stitched by location after a first global
 placement, and the seven core chains are balanced in length. The macros are
-not on a chain. In the 1.1 layout the spare flip-flops are stitched into the
-chains of their domains too. Equivalence between the RTL and a netlist is checked with
-``scan_en`` held at 0 and the scan outputs left out.
+not on a chain. In the 1.1 and 1.2 layouts the spare flip-flops are
+stitched into the chains of their domains too. Equivalence between the RTL
+and a netlist is checked with ``scan_en`` held at 0 and the scan outputs left
+out.
 
 The tester lowers ``scan_en`` one scan period ahead of the capture edge and
 raises it again before the next shift edge. Shift mode therefore leaves
@@ -679,9 +680,11 @@ clock pins.
 Floorplan
 ---------
 
-The outline is a rectangle about 1.5 times as tall as it is wide, sized for
-54% utilization. Utilization counts standard cells, taps and macros over the
-core area at the floorplan, with scan flip-flops in.
+The outline is a rectangle 1.5 times as tall as it is wide, sized for 54%
+utilization. Utilization counts standard cells, taps and macros over the
+core area at the floorplan, with scan flip-flops in. The floorplan check
+holds the die's height to 1.5 times its width within one row (0.27 um), and
+the utilization at the floorplan to 53.5% to 54.5%.
 
 .. list-table::
    :header-rows: 1
@@ -711,9 +714,10 @@ core area at the floorplan, with scan flip-flops in.
      - 6
      - 4,770
 
-Two outlines are built from the same sources. The 1.1 outline is the
-default, and the 1.0 outline is kept so that release 1.0 can be rebuilt
-exactly (``make OUTLINE=1_0``).
+Three outlines are built from the same sources. The 1.2 outline is the
+default. The 1.1 and 1.0 outlines are kept only so that those releases can
+be rebuilt exactly (``make OUTLINE=1_1``, ``make OUTLINE=1_0``). Each
+variant's outline file sets its core margin and its core.
 
 .. list-table::
    :header-rows: 1
@@ -724,6 +728,12 @@ exactly (``make OUTLINE=1_0``).
      - Die area (um2)
      - Aspect
      - Utilization at the floorplan
+   * - 1.2
+     - 129.600 x 194.400
+     - 127.440 x 192.240
+     - 25,194
+     - 1.5000
+     - 54.22%
    * - 1.1
      - 129.600 x 200.340
      - 125.280 x 196.020
@@ -769,17 +779,73 @@ on every side the core is 125.280 x 196.020 um (2,320 sites by 726 rows,
 taps 87.3 um2 and the macros 4,770.8 um2, so the floorplan starts at 54.08%
 utilization. The outline is in ``flow/outline_1_1.tcl``.
 
-Note that this outline is 1.5458 times as tall as it is wide, not 1.5. On
-the same grid, an aspect of exactly 1.5 needs 720 rows (129.600 x
-194.400 um, 25,194 um2), which would start at 55.7%. The die area of the
-1.1 outline is fixed by the locked limits, which keep release 1.0's area,
-and we build it as they state.
+Note that this outline is 1.5458 times as tall as it is wide, not 1.5. Its
+die area was fixed by the locked limits, which kept release 1.0's area, and
+on the 8.64 um grid that area sets the height 5.940 um above 1.5 times the
+width. Outline 1.2 corrects the height.
+
+Outline 1.2
+~~~~~~~~~~~
+
+The 1.2 outline keeps the 1.1 width and takes the aspect of exactly 1.5.
+The die is 129.600 x 194.400 um (25,194.24 um2), 15 x 8.64 um wide as in
+1.1 and 720 rows tall. On the 8.64 um grid the neighbouring widths with an
+exact aspect of 1.5 are 120.96 um (181.44 um tall) and 138.24 um
+(207.36 um tall). With the margin chosen below they would start near
+62.4% and 47.6%, so 129.600 um is the only width near 54%.
+
+With the die fixed, the core margin sets the starting utilization. The
+margin must be a whole number of rows (0.27 um, which is also five sites),
+so that the core's rows and sites stay on the die's grid and the four
+copies share one site grid. The 1.2 floorplan log gives 8,423.1 um2 of
+standard cells with scan flip-flops, 4,770.8 um2 of macros and 88.4 um2 of
+taps, 13,282.3 um2 in all. Before the spare cells are added, the candidate
+margins give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin (um)
+     - Core (um)
+     - Utilization at the floorplan
+   * - 0.54
+     - 128.52 x 193.32
+     - 53.46%, below the band
+   * - 0.81
+     - 127.98 x 192.78
+     - 53.84%
+   * - 1.08
+     - 127.44 x 192.24
+     - 54.22%
+   * - 1.35
+     - 126.90 x 191.70
+     - 54.60%, above the band
+   * - 2.16 (as in 1.1)
+     - 125.28 x 190.08
+     - 55.78%
+
+We take 1.08 um (20 sites, 4 rows). The core is 127.440 x 192.240 um,
+2,360 sites by 712 rows (24,499.1 um2). It starts at 54.22% in the
+floorplan log and at 54.35% in the floorplan check, which counts the spare
+cells too. A margin of 0.81 um is also inside the band, but it was not
+built. We chose 1.08 um because it is the plan's margin and because it
+keeps four rows between the die edge and the first cell row on every side,
+for the pins' access and for the ring registers next to the west and east
+pins. No measurement favours it over 0.81 um. The outline is in
+``flow/outline_1_2.tcl``.
+
+The three macros of the west column are 42 + 46.8 + 46.8 = 135.6 um tall,
+144.24 um with the two 4.32 um channels between them and 148.56 um with
+the channel beneath as well. In the 1.2 core the column's top is at
+193.296 um and the bottom of its lowest macro at 49.056 um, so
+49.056 - 4.32 - 1.08 = 43.656 um of core height is free below the column
+(47.42 um in 1.1).
 
 Places
 ~~~~~~
 
-Both outlines place the macros by the same rules, counted from the core's
-edges, so only the figures differ. For the 1.1 outline:
+All three outlines place the macros by the same rules, counted from the
+core's edges, so only the figures differ. For the 1.2 outline:
 
 .. list-table::
    :header-rows: 1
@@ -788,42 +854,54 @@ edges, so only the figures differ. For the 1.1 outline:
      - Lower left (um)
      - Orientation
    * - probability store
-     - 2.160, 156.144
+     - 1.080, 151.296
      - MY, pins east
    * - rate table, high half
-     - 2.160, 105.024
+     - 1.080, 100.176
      - MY, pins east
    * - rate table, low half
-     - 2.160, 53.904
+     - 1.080, 49.056
      - MY, pins east
    * - group buffer
-     - 119.080, 170.160
+     - 120.160, 165.312
      - R0, pins west
    * - survivor store, bank 0
-     - 53.244, 19.440
+     - 52.704, 19.440
      - MY, pins east
    * - survivor store, bank 1
-     - 97.146, 19.440
+     - 97.686, 19.440
      - R0, pins west
 
 Channels:
 
 - the west column stands flush with the core's west edge, the probability
   store at the top of the core and the two rate tables below it, with
-  4.32 um between macros and 144.2 um of height in all
+  4.32 um between macros, 144.24 um of height in all and 43.656 um of core
+  height free below it
 - every macro has a 1.08 um halo, and every macro edge without pins a hard
   channel of 4.32 um free of logic
 - the mouth between the two rate tables has a 5.4 um soft blockage
-- the survivor macros stand 17.28 um above the core's south edge, centred
-  under lanes 0 and 1 and under lanes 2 and 3, their pins facing each other
+- the survivor macros stand at y = 19.44 um, 18.36 um above the core's
+  south edge, centred under lanes 0 and 1 and under lanes 2 and 3, their
+  pins facing each other
 - the group buffer stands in the core's north-east corner
-- the ring pins lie on M4 below the west column, from y = 2.460 to
-  14.748 um at a 0.384 um pitch, so that they face logic and never a macro
+- the ring pins lie on M4 below the west column, centred between the
+  core's south edge and the channel under the survivor macros, from
+  y = 1.932 to 14.220 um at a 0.384 um pitch, so that they face logic and
+  never a macro
+
+The survivor macros' y is the core's south edge plus a 17.28 um south
+band, rounded up to a 2.16 um grid counted from the die's origin, which
+lies on the row and M4 grids. All three outlines give 19.44 um. It is
+rounded up rather than down, because with the 1.08 um margin rounding down
+gives 17.28 um and puts the lowest ring pins (``ring_in_data[0]``,
+``ring_out_data[0]``) 0.204 um below the first row. In the 1.1 outline the
+ring pins run from y = 2.460 to 14.748 um.
 
 The data flow runs north to south and the rate row runs west to east:
 
 - the probability store and the two rate tables form a column on the west
-  side, 135.6 um of macro height with room below for channels
+  side
 - the builder, ring node and bridge sit east of the probability store in the
   north band, and the stream input, group buffer and sequencer in the
   north-east
@@ -861,16 +939,18 @@ Pins
 
 The west and east edges abut the neighbouring instances, so they carry the
 ring data and nothing else. The ring pins sit below the west column, facing a
-channel rather than a macro. The ring node's input register is placed next to
+channel rather than a macro, and every ring pin must lie within the core's
+height. In the 1.2 outline the lowest ring pins are at y = 1.932 um, above
+the first row at 1.080 um. The ring node's input register is placed next to
 the west pins and its output register next to the east pins. Signals are
 routed on M1 to M6. M7 is kept clear for the chip's routes except for via
 landings, and M8 and M9 carry power.
 
 Every pin is centred on the kit's track of its layer, counted from the die's
 origin: north and south pins at x = 0.012 + k x 0.048 um on M5, and ring pins
-at y = 0.012 + k x 0.048 um on M4. In the 1.1 outline the width is a whole
-number of these pitches, so the pins of every copy of the array lie on one
-track pattern that starts at the array's origin.
+at y = 0.012 + k x 0.048 um on M4. In the 1.1 and 1.2 outlines the width is
+a whole number of these pitches, so the pins of every copy of the array lie
+on one track pattern that starts at the array's origin.
 
 Power grid
 ----------
@@ -885,15 +965,24 @@ Power grid
   straps and on the M8 strap pitch, so the chip keeps the M7 tracks between
   them.
 
-In the 1.1 outline the grid also joins the array into one supply pattern:
+Strap offsets are given from the die's origin in each outline file, and the
+flow subtracts the core margin, because the grid is built with offsets
+counted from the core's edge. Counted from a core 1.08 um in, the 1.1 offsets
+would have moved every strap by 1.08 um, which is 13.5 M9 pitches and
+16.875 M7 pitches, off the die's tracks. The M5 and M6 straps start at
+3.6 um and the M8 straps at 5.04 um in every outline. The grid check holds
+every M9 strap centre and every M7 landing to the die's own tracks.
+
+In the 1.1 and 1.2 outlines the grid also joins the array into one supply
+pattern:
 
 - the M9 straps of each net are 10.8 um apart, one twelfth of the width,
   and each is centred on an M9 track (VSS at x = 2.996 + k x 10.8 um, VDD
   at x = 7.796 + k x 10.8 um), so the straps of abutted copies continue at
   the same pitch across every seam. Twelve straps of each net fit the core
   at this pitch. At 8.64 um only fourteen VDD straps fit, which broke the
-  pattern at the seams, and at 12.96 um the worst drop was 2.40% against
-  2.28%.
+  pattern at the seams, and at 12.96 um the worst drop in run r11 was 2.40%
+  against 2.28%.
 - the M8 straps run from the west edge to the east edge, at the same heights
   in every copy, so they meet those of the neighbours
 - the M7 landings lie on the M7 track grid of the die, whose width is a
@@ -902,6 +991,56 @@ In the 1.1 outline the grid also joins the array into one supply pattern:
 The 1.0 outline keeps its M9 straps at 11.52 um (VSS at x = 5.04 +
 k x 11.52 um, VDD 5.76 um east of each) and its M8 straps within the core.
 
+The M8 straps of each net are 5.76 um apart in the 1.2 outline, a strap
+every 2.88 um with VSS and VDD alternating, 1.6 um wide with 1.28 um gaps.
+Each stack landing still lies in the gap between two M6 straps, and no
+point of an M5 strap is more than about 4 um from a stack of its net. The
+1.1 and 1.0 outlines keep their M8 straps of a net 11.52 um apart, so that
+they rebuild their releases exactly.
+
+The M8 pitch is set by the group buffer, where the worst drop sits in every
+layout. Its VSS and VDD pins are 19 horizontal M4 stripes each across its
+width. It reaches M8 only through the one or two core M5 straps of each net
+that cross those pins, and then along that strap to the nearest M5 to M8
+stack of its net. Stacks exist only where an M5 strap crosses an M8 strap
+of its net. With M8 straps of a net 11.52 um apart from the die's lower
+edge and the group buffer flush with the core's north edge, the length of
+that M5 run depends on where the north edge falls in the M8 pattern. The M9
+pitch does not enter, since the drop sits below M8. This is why release 1.1
+had the larger drop although its M9 straps were denser (10.8 against
+11.52 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - M8 pitch a net
+     - Farthest group buffer edge from a stack
+     - Worst drop, VSS / VDD
+     - Run
+   * - 1.0
+     - 11.52 um
+     - 5.8 um on VSS, one strap
+     - 1.83% / 1.49%
+     - r10
+   * - 1.1
+     - 11.52 um
+     - 8.8 um on VSS, one strap (VDD 3.0 um)
+     - 2.28% / 1.86%
+     - r12
+   * - 1.2, before
+     - 11.52 um
+     - 9.7 um on VDD, two straps (VSS 4.0 um)
+     - 1.13% / 1.69%
+     - r14
+   * - 1.2
+     - 5.76 um
+     - about 4 um
+     - 0.73% / 1.05%
+     - r14
+
+In run r14 the worst node elsewhere in the core is under 6.5 mV.
+
 The static drop must stay within 3% on each rail at the SS corner, with
 1.5 mW for each macro and the logic's power from the workload run's
 activity, fed at the M9 pins.
@@ -909,10 +1048,11 @@ activity, fed at the M9 pins.
 Spare cells
 -----------
 
-The 1.1 layout carries spare cells for metal-only changes. They are sized
-for three changes of the size of a guard on the bridge's command queue,
-which needs about ten flip-flops and forty gates, and are spread in seven
-clusters so that every unit has one nearby.
+The 1.1 and 1.2 layouts carry spare cells for metal-only changes, in the
+same seven clusters, and the 1.0 layout has none. They are sized for three
+changes of the size of a guard on the bridge's command queue, which needs
+about ten flip-flops and forty gates, and are spread so that every unit has
+a cluster nearby.
 
 .. list-table::
    :header-rows: 1
