@@ -33,3 +33,20 @@ trellis_optimizer-1_1,setup_slack_ns,0.036138
 trellis_optimizer-1_1,synth_cells,58816
 trellis_optimizer-1_1,timed_endpoints,37652
 trellis_optimizer-1_1,wire_length_um,342865
+trellis_optimizer-1_2,bench_group_latency_cycles,49
+trellis_optimizer-1_2,bench_lane_block_cycles,18
+trellis_optimizer-1_2,bench_stream_end_ns,10657
+trellis_optimizer-1_2,bench_stream_start_ns,5799
+trellis_optimizer-1_2,cell_area_um2,9111.3
+trellis_optimizer-1_2,core_area_um2,24499.1
+trellis_optimizer-1_2,die_area_um2,25194.2
+trellis_optimizer-1_2,excepted_endpoints,21916
+trellis_optimizer-1_2,exceptions,12
+trellis_optimizer-1_2,hold_slack_ns,0.015795
+trellis_optimizer-1_2,max_delays_ns,11.666
+trellis_optimizer-1_2,period_ns,1.111
+trellis_optimizer-1_2,power_mw,34.8753
+trellis_optimizer-1_2,setup_slack_ns,0.037307
+trellis_optimizer-1_2,synth_cells,58816
+trellis_optimizer-1_2,timed_endpoints,37652
+trellis_optimizer-1_2,wire_length_um,348822
