@@ -6,15 +6,17 @@ row, abutted west to east. Each instance has its own quantizer stream on the
 north edge and its own token packer stream on the south edge, and the four
 share one register ring that passes through them from west to east. The
 ports and formats are in the interface note, and the pin placement is in the
-specification, section Floorplan. This note describes release 1.1, the 1.1
-outline. Its figures name run r11, the whole sign-off of that outline, and
-the release run r12 repeated them exactly. The figures of release 1.0 are in
-its own run records (r09 and r10).
+specification, section Floorplan. This note describes release 1.2 and its
+outline, the one to integrate. Its figures name run r14, the whole sign-off
+of that outline, and the release run r15 repeated them. The 1.1 and 1.0
+outlines are kept only so that releases 1.1 and 1.0 can be rebuilt, and
+their figures are in their own run records (r11 to r13, r09 and r10).
 
 Outline and track grid
 ----------------------
 
-Each instance is 129.600 x 200.340 um. The width is 15 x 8.64 um, and
+Each instance is 129.600 x 194.400 um, exactly 1.5 times as tall as it is
+wide. The width is 15 x 8.64 um, and
 8.64 um is the least common multiple of the placement site (0.054 um) and
 of the pitches of the vertical layers M1 and M3 (0.036 um), M5 (0.048 um),
 M7 (0.064 um) and M9 (0.080 um). Every pin is centred on the kit's track of
@@ -24,16 +26,20 @@ M9 strap of every copy on one track pattern a layer, the kit's, and no
 instance needs a pattern of its own.
 
 The grid check of the project places four copies of the LEF abstract side by
-side and holds them to this (run r11):
+side and holds them to this (run r14):
 
 - 884 pins of the four copies lie on the kit's tracks from the array's
   origin, none off them
-- the 34 M8 straps of each copy continue across each of the three seams
-- the M9 straps of each net repeat at 10.8 um across the whole array
-- the 748 M7 landings of each copy lie at the same phase of the M7 tracks
+- the 66 M8 straps of each copy continue across each of the three seams
+- the M9 straps of each net repeat at 10.8 um across the whole array, and
+  all 24 are centred on the M9 tracks of the die
+- the 1,452 M7 landings of each copy lie on the M7 tracks of the die, at
+  the same phase in every copy
 
-Release 1.0's outline, 131.598 x 197.370 um, fails each of these, and it is
-kept buildable only so that release 1.0 can be rebuilt exactly.
+Release 1.1's outline, 129.600 x 200.340 um, lies on the same grid but is
+1.5458 times as tall as it is wide, against the 1.5 of the specification.
+Release 1.0's outline, 131.598 x 197.370 um, fails each of the grid rules.
+Neither is to be integrated.
 
 Array and ring
 --------------
@@ -55,7 +61,7 @@ unchanged.
 
 The hop from one instance's output registers to its neighbour's input
 registers is timed from the Liberty views with equal arrivals at the two
-``ring_clk`` pins (run r11):
+``ring_clk`` pins (run r14):
 
 .. list-table::
    :header-rows: 1
@@ -65,26 +71,26 @@ registers is timed from the Liberty views with equal arrivals at the two
      - Hold slack
      - Flat timing, setup and hold
    * - SS
-     - 4,425.3 ps
-     - 171.9 ps
-     - 4,420.4 and 172.8 ps
+     - 4,440.5 ps
+     - 188.7 ps
+     - 4,433.0 and 190.5 ps
    * - TT
-     - 4,563.3 ps
-     - 105.2 ps
-     - 4,561.3 and 106.4 ps
+     - 4,573.0 ps
+     - 118.1 ps
+     - 4,569.0 and 119.8 ps
    * - FF
-     - 4,641.5 ps
-     - 69.2 ps
-     - 4,641.4 and 70.3 ps
+     - 4,646.9 ps
+     - 79.7 ps
+     - 4,645.2 and 81.0 ps
 
 The last column comes from flat timing of two abutted instances of the
 routed netlist, each with its own parasitics. The hop holds while the east
 instance's ``ring_clk`` pin is no more than the hold slack later than the
 west instance's, and no more than the setup slack earlier. The chip must
 therefore hold the ``ring_clk`` pins of neighbouring instances within
-69 ps of each other, the hold slack at FF. The figures already allow the
+79 ps of each other, the hold slack at FF. The figures already allow the
 specification's 8 ps of hold uncertainty, and any further uncertainty of
-the chip's own comes out of the 69 ps.
+the chip's own comes out of the 79 ps.
 
 Pins by edge
 ------------
@@ -104,7 +110,7 @@ Routing over the array
 
 The LEF abstract obstructs M1 to M3 and M6 over the whole block, and M4 and
 M5 everywhere except a window around each pin that clears it by 0.072 um.
-On M7 it obstructs only the 748 landings of the block's stacked supply vias,
+On M7 it obstructs only the 1,452 landings of the block's stacked supply vias,
 each 0.188 x 0.522 um, in columns under the M5 straps at x = 3.6 +
 k x 2.88 um, which is on the M7 tracks. Of the 2,025 vertical M7 tracks over
 one instance, 1,805 are free of any landing over the whole height of the
@@ -115,7 +121,7 @@ track pattern a layer, the kit's from the array's origin. It connected every
 north and south pin to the chip's edge, joined the ring by abutment, and
 routed 40 nets a copy from the top edge to the bottom on M7, 879 nets in
 all, with no violation and no open net. Over copy 1 it also found 1,805 of
-the 2,025 M7 tracks free (run r11). On the same single pattern, release
+the 2,025 M7 tracks free (run r14). On the same single pattern, release
 1.0's abstract stops in detailed routing with 465 north and south pins of
 copies 1 to 3 that the router cannot reach.
 
@@ -127,7 +133,7 @@ All clock, reset and scan pins enter from the north. ``clk`` runs at
 clock tree must balance the four ``clk`` pins and the four ``ring_clk`` pins
 of the array to the block's insertion delays, which are measured from the
 clock pin to every sink, macro clock pins included, on the routed block with
-its extracted parasitics and 5% OCV (run r11):
+its extracted parasitics and 5% OCV (run r14):
 
 .. list-table::
    :header-rows: 1
@@ -141,39 +147,39 @@ its extracted parasitics and 5% OCV (run r11):
    * - ``clk``
      - SS
      - 6,810
-     - 188.7 to 207.3 ps
-     - 224.6 to 243.1 ps
-     - 18.5 ps
+     - 191.5 to 214.4 ps
+     - 226.7 to 249.8 ps
+     - 23.1 ps
    * - ``clk``
      - TT
      - 6,810
-     - 143.8 to 158.0 ps
-     - 171.0 to 184.3 ps
-     - 13.3 ps
+     - 145.8 to 167.8 ps
+     - 172.7 to 194.8 ps
+     - 22.0 ps
    * - ``clk``
      - FF
      - 6,810
-     - 119.2 to 132.8 ps
-     - 140.5 to 155.3 ps
-     - 14.8 ps
+     - 120.7 to 142.6 ps
+     - 141.9 to 165.0 ps
+     - 23.2 ps
    * - ``ring_clk``
      - SS
      - 332
-     - 180.8 to 190.4 ps
-     - 210.2 to 223.9 ps
-     - 13.7 ps
+     - 169.3 to 179.1 ps
+     - 201.7 to 210.2 ps
+     - 8.5 ps
    * - ``ring_clk``
      - TT
      - 332
-     - 140.6 to 149.6 ps
-     - 163.0 to 171.8 ps
-     - 8.8 ps
+     - 129.3 to 139.0 ps
+     - 152.1 to 161.2 ps
+     - 9.1 ps
    * - ``ring_clk``
      - FF
      - 332
-     - 118.6 to 128.4 ps
-     - 137.8 to 147.0 ps
-     - 9.2 ps
+     - 107.9 to 117.4 ps
+     - 126.1 to 135.7 ps
+     - 9.6 ps
 
 Early insertion is the range of the early arrivals over all sinks, late
 insertion the range of the late ones, and the skew is the spread of the late
@@ -232,11 +238,10 @@ chip decides how the chains of the four instances are joined.
 The scan flip-flops have an inverting output, so a chain may invert the
 data between flops. The chains include the spare flip-flops, 31 on the core
 chains and 5 on the ring chain. The scan shift check shifts a known pattern
-through every chain of the routed netlist (run r11).
+through every chain of the routed netlist (run r14).
 
-The north pins run, from west to east, ``scan_in[7]`` to ``scan_in[1]`` and,
-further east, ``scan_in[0]``. The
-south pins run ``scan_out[3]``, ``scan_out[2]``, ``scan_out[1]``,
+The north pins run, from west to east, ``scan_in[7]`` to ``scan_in[0]``.
+The south pins run ``scan_out[2]``, ``scan_out[3]``, ``scan_out[1]``,
 ``scan_out[0]``, ``scan_out[6]``, ``scan_out[7]``, ``scan_out[4]`` and
 ``scan_out[5]``. The pin-order file gives their exact positions.
 
@@ -307,11 +312,11 @@ The block's power pins are straps on M8 and M9.
    * - M8
      - horizontal, x = 0 to 129.600 um, edge to edge
      - 1.6 um
-     - 11.52 um
-     - y = 4.24 um + k x 11.52 um
-     - y = 10.00 um + k x 11.52 um
+     - 5.76 um
+     - y = 4.24 um + k x 5.76 um
+     - y = 7.12 um + k x 5.76 um
    * - M9
-     - vertical, y = 2.151 to 198.189 um
+     - vertical, y = 1.071 to 193.329 um
      - 1.6 um
      - 10.8 um
      - x = 2.196 um + k x 10.8 um
@@ -323,8 +328,9 @@ so those of abutted instances join at the seams with no chip metal. The M9
 strap pitch divides the width, so the M9 straps of the array repeat at
 10.8 um across every seam and form one supply pattern, on which the chip
 lands its bumps or straps. The block's own static drop from its M9 pins is
-2.28% on VSS and 1.86% on VDD (14.4 and 11.7 mV) at SS on the workload's activity, with
-each macro taken at 1.5 mW (run r11). The chip's own drop to those pins adds
+1.05% on VDD and 0.73% on VSS (6.6 and 4.6 mV) at SS on the workload's
+activity, with each macro taken at 1.5 mW, both worst at the group buffer
+in the north-east corner (run r14). The chip's own drop to those pins adds
 to it, and the two must stay within the chip's budget.
 
 Spare cells
@@ -345,31 +351,31 @@ the tie drives the net ``spare_UNIT_N_low``. The spare list of a build
      - Scan flip-flops
      - Gates
    * - ``lane0``
-     - 87.8, 95.5
+     - 88.7, 91.7
      - 4 on ``clk``
      - 16
    * - ``lane1``
-     - 51.8, 88.2
+     - 52.1, 74.1
      - 4 on ``clk``
      - 16
    * - ``lane2``
-     - 75.5, 118.8
+     - 75.1, 121.3
      - 4 on ``clk``
      - 16
    * - ``lane3``
-     - 85.7, 59.5
+     - 87.1, 56.0
      - 4 on ``clk``
      - 16
    * - ``sequencer``
-     - 68.9, 150.8
+     - 69.8, 143.9
      - 5 on ``clk``
      - 20
    * - ``bridge``
-     - 28.3, 173.5
+     - 29.1, 166.6
      - 5 on ``clk``, 5 on ``ring_clk``
      - 24
    * - ``output``
-     - 76.2, 21.7
+     - 76.2, 23.0
      - 5 on ``clk``
      - 20
 
@@ -413,16 +419,16 @@ What a used spare gives up:
 
 The spare-cell check lists every spare, its tie, its inputs, its clock, scan
 enable and chain, and its place, and fails on a spare that has moved, lost
-its tie, been used, or lies more than 25 um from its unit (run r11: the
-largest distance from a cluster to its unit's register centroid is 3.9 um).
+its tie, been used, or lies more than 25 um from its unit (run r14: the
+largest distance from a cluster to its unit's register centroid is 2.5 um).
 
 Hand-off views
 --------------
 
 The views that the chip reads as text are committed in the repository's
-handoff folder, ``handoff/1_1`` for this release and ``handoff/1_0`` for
-release 1.0, and every sign-off run rebuilds those of its outline and checks
-them equal.
+handoff folder, ``handoff/1_2`` for this release and ``handoff/1_1`` and
+``handoff/1_0`` for releases 1.1 and 1.0, and every sign-off run rebuilds
+those of its outline and checks them equal.
 The rest is built by the Makefile from a clean checkout, and the release
 record gives the SHA-256 of each.
 
@@ -455,8 +461,8 @@ A timer reads each corner's pair with ``read_liberty -max`` for the late
 view and ``read_liberty -min`` for the early one. The views carry the
 block's wire parasitics and its 5% OCV in their arcs, so the chip must leave
 the block's cell out of its own derates (a derate of 1.0 on the view's
-cell). Their port timing is within 5.7, 5.3 and 6.2 ps of the routed block at SS, TT
-and FF (run r11). Note that the macros have a typical-only timing view, so
+cell). Their port timing is within 5.6, 4.9 and 5.8 ps of the routed block
+at SS, TT and FF (run r14). Note that the macros have a typical-only timing view, so
 every arc that passes through a macro is an estimate, at SS and FF as at TT.
 
 Flat timing
@@ -465,8 +471,8 @@ Flat timing
 Two abutted instances of the routed netlist, each with its own parasitics
 and its clock pins driven as the block's constraints drive them, give the
 same worst hold inside each instance as the block alone at every corner
-(FF: +15.3 ps in the array against +15.3 ps alone, run r11). The block keeps
-+14.9 ps of hold at FF in sign-off, since
+(FF: +16.9 ps in the array against +16.9 ps alone, run r14). The block keeps
++15.8 ps of hold at FF in sign-off, since
 its layout repairs hold 20 ps above the bound to leave room for what a chip
 loses against the block alone.
 

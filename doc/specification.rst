@@ -1176,3 +1176,12 @@ we expect to cost about five buffers apiece. The estimate is above the size
 target of about 50,000 placed cells, and the lane count stays at four, so
 any reduction has to come from inside the lane. The first synthesis run
 replaces these figures.
+
+The four-lane netlist replaced them: the first whole synthesis gave 58,840
+cells (run r01) and the first whole sign-off 65,141 placed cells (run r05),
+so the planned size is about 58,500 synthesized and 65,100 placed cells.
+The ``cells`` figure of 100,000 in the locked limits is a ceiling, not this
+plan. Sign-off's size check holds the synthesized cells to at most 1.5
+times it, and it is set at twice the planned size because synthesis
+settings alone move the count by half. Release 1.2 has 58,816 synthesized
+and 66,807 placed cells (run r14).

@@ -12,3 +12,4 @@ r10_release_signoff,2026-12-25,40a6307,release sign-off,0.039,0.000,0.013,0,0,13
 r11_outline_1_1,2026-12-25,83ea0e2,sign-off,0.036,0.000,0.015,0,0,13816,66246,1.1 outline 129.600 x 200.340 um with 164 spare cells; M9 straps at 10.8 um; sign-off passed but rebuilt (views of an earlier run); every own check passed; recorded
 r12_release_1_1,2026-12-25,a2645b3,release sign-off,0.036,0.000,0.015,0,0,13816,66246,release 1.1; clean checkout with the lock in place and the release bars; sign-off, record and rebuilt passed; every own check passed; same GDS as r11
 r13_outline_1_0,2026-12-25,a2645b3,sign-off,0.039,0.000,0.013,0,0,13835,66388,1.0 outline rebuilt from release 1.1's commit beside r12; sign-off passed with its die area and views; GDS and views equal to r10's; grid check and one-pattern trial route fail as G1 states
+r14_outline_1_2,2026-12-25,d7325d9,sign-off,0.037,0.000,0.016,0,0,13882,66807,1.2 outline 129.600 x 194.400 um at 54.22% from a 1.08 um margin; M8 straps at 5.76 um a net; drop 1.05% VDD; sign-off passed with lock and goals; every own check passed; recorded
