@@ -425,7 +425,8 @@ three findings are all low.
        core's height. The 1.2 ring pins run from 1.932 to 14.220 um.
      - The ring-pin rule of check-floorplan, which fails on a copy of the
        placed design with ``ring_in_data[0]`` and ``ring_out_data[0]``
-       below the first row.
+       below the first row, in the self-tests of run r15, and passes on
+       the 1.2 layout in runs r14 and r15.
    * - H2
      - The power grid counts strap offsets from the core's edge, and the
        1.1 offsets assumed a 2.16 um margin. A 1.08 um margin is 13.5 M9
@@ -439,7 +440,9 @@ three findings are all low.
        own tracks. The 1.2 abstract has its 24 M9 straps on track.
      - check-grid on the die's tracks, which fails on the 1.1 abstract
        with its M9 straps moved half a pitch (0.040 um) and on one with
-       its M7 landings moved half a pitch (0.032 um).
+       its M7 landings moved half a pitch (0.032 um), in the self-tests of
+       run r15, and passes on the 1.2 and 1.1 abstracts in runs r15 and
+       r16.
    * - H3
      - The plan gave the west column as 136 um with channels. That is the
        three macros alone (42 + 46.8 + 46.8 = 135.6 um). With the two

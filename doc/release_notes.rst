@@ -1,6 +1,149 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of ``trellis_optimizer`` is commit ``2e142eb``. It was
+signed off by run r15: ``make signoff`` of the 1.2 outline with ``signoff
+run --release``, from a clean checkout with the locked limits in place and
+empty build folders. The run gave SIGNOFF PASS with the release bars, the
+lock, goals (die area, width and height), record and rebuilt checks
+passing, every own check passed, and each own check failed its broken input
+in the self-tests. Every view that it built equals the development run
+r14's. Beside it, runs r16 and r17 rebuilt releases 1.1 and 1.0 from the
+same commit, each with SIGNOFF PASS and every view equal to its release's;
+only the own checks that G4 states of the 1.1 outline and G1 of the 1.0
+outline fail on them (the run records of r14 to r17).
+
+What changed against 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is unchanged, frozen since release 1.0. The outline and what
+derives from it changed:
+
+- The outline is 129.600 x 194.400 um, 15 x 8.64 um wide and 720 rows
+  tall, exactly 1.5 times as tall as it is wide (G4). Die area 25,194 um2
+  against 25,964 um2. A core margin of 1.08 um starts the floorplan at
+  54.22% (54.35% with the spare cells).
+- The macro places, channels, ring pins and spare clusters are derived
+  again by the same rules. The survivor macros' y now rounds up to the
+  2.16 um grid, so the ring pins stay within the core's height (H1).
+- Each outline file sets its core margin, and the strap offsets are given
+  from the die's origin, so the M9 straps and M7 landings stay on the die's
+  tracks whatever the margin (H2).
+- The M8 straps of each net are 5.76 um apart instead of 11.52 um. The
+  group buffer reached M8 only along one or two M5 straps up to 9.7 um from
+  a stack of its net, which set the worst drop; it fell from 1.69% to
+  1.05% on the 1.2 layout, against 2.28% in release 1.1 (G5).
+- The floorplan check holds the outline to the requirements' aspect of 1.5
+  within a row and 53.5% to 54.5% at the floorplan, and every ring pin
+  within the core; the grid check holds M9 straps and M7 landings to the
+  die's own tracks.
+- ``make OUTLINE=1_1`` and ``make OUTLINE=1_0`` still build releases 1.1
+  and 1.0 to the same GDS and views. The M8 pitch is an outline setting, so
+  no change of this release reaches their layouts.
+
+Views handed off
+~~~~~~~~~~~~~~~~
+
+The views that the chip reads as text are committed in handoff/1_2, and the
+rebuilt check of r15 found each equal to the one that the run built: the
+LEF abstract, the late and early Liberty view at SS, TT and FF, and the
+pin-order file. Releases 1.1 and 1.0 keep theirs in handoff/1_1 and
+handoff/1_0. ``make handoff`` builds the rest, and the run record gives the
+SHA-256 of every built view.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured in r15
+   * - core clock, setup at SS
+     - 900 MHz
+     - +37.3 ps
+   * - hold, SS / TT / FF
+     - 8 ps uncertainty
+     - +41.2 / +28.4 / +15.8 ps
+   * - scan shift at 100 MHz, setup / hold
+     -
+     - +779.0 / +15.8 ps
+   * - ``scan_en`` in shift mode, setup / hold at FF
+     - 5 ns budget
+     - +4.05 ns / +33.1 ps
+   * - clock insertion and skew at SS
+     - 350 ps, 80 ps
+     - clk 249.8 and 23.1 ps, ring_clk 210.2 and 8.5 ps
+   * - SLVT share
+     - 35%
+     - 15.4%
+   * - die
+     - 25,193.5 to 25,194.5 um2, 129.600 wide, 194.400 tall
+     - 25,194 um2, 129.600 x 194.400 um
+   * - aspect and utilization at the floorplan
+     - 1.5, 54%
+     - 1.5000, 54.35%
+   * - chip grid, four abutted copies
+     - one track pattern a layer
+     - 884 of 884 pins on the kit's tracks, M8 and M9 straps across 3
+       seams, straps and landings on the die's tracks
+   * - M7 over the block
+     - clear for the chip
+     - 1,805 of 2,025 tracks free
+   * - static IR drop
+     - 3% a rail
+     - 1.05% VDD, 0.73% VSS
+   * - spare cells
+     - three changes of 10 flops and 40 gates
+     - 36 flops, 128 gates, all tied and fixed
+   * - lane rate, group latency
+     - 18 cycles, 53 cycles
+     - 18, 49 cycles
+   * - coverage
+     - 90% lines and branches
+     - 100%, 99.6%
+   * - mutants
+     - 85% of 30, 70% of 20
+     - 93.3%, 85%
+   * - Liberty views against the block, SS / TT / FF
+     - 10 ps
+     - 5.6 / 4.9 / 5.8 ps
+   * - ring hop hold at FF, views / flat
+     -
+     - 79.7 / 81.0 ps
+   * - power, workload at SS
+     -
+     - 34.9 mW
+
+Open or weak
+~~~~~~~~~~~~
+
+- G3: the scan chains are stitched on a trial placement and not reordered
+  on the final one. It is left for the release that recovers area and
+  power.
+- The 1.1 outline, kept to rebuild release 1.1, is 1.5458 times as tall as
+  it is wide and fails the floorplan check; it is the project's own row in
+  signoff/pending. The 1.0 outline fails the grid check and the one-pattern
+  trial route, as G1 states.
+- The worst drop is still at the group buffer, which takes its supply
+  through one VSS and two VDD M5 straps.
+- The margin of 1.08 um is the plan's; 0.81 um also meets the utilization
+  band and was not built.
+- The macros have typical-only timing views, taken at SS and FF with a 10%
+  derate. Every arc and path through a macro is an estimate, the worst hold
+  path at FF among them (into the probability store's address).
+- The sign-off DRC deck checks a draw of the die's windows in each run, and
+  the kit states no antenna rules.
+- Five mutants survive sign-off's mutant check (0, 9, 90, 93 and 104).
+  None changes what the interface note fixes at the ports.
+- At most eight builds and swaps may wait in the bridge, and the block does
+  not guard against more. The spare cells are sized for that guard as a
+  metal-only change.
+
 Release 1.1
 -----------
 

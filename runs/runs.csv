@@ -13,3 +13,6 @@ r11_outline_1_1,2026-12-25,83ea0e2,sign-off,0.036,0.000,0.015,0,0,13816,66246,1.
 r12_release_1_1,2026-12-25,a2645b3,release sign-off,0.036,0.000,0.015,0,0,13816,66246,release 1.1; clean checkout with the lock in place and the release bars; sign-off, record and rebuilt passed; every own check passed; same GDS as r11
 r13_outline_1_0,2026-12-25,a2645b3,sign-off,0.039,0.000,0.013,0,0,13835,66388,1.0 outline rebuilt from release 1.1's commit beside r12; sign-off passed with its die area and views; GDS and views equal to r10's; grid check and one-pattern trial route fail as G1 states
 r14_outline_1_2,2026-12-25,d7325d9,sign-off,0.037,0.000,0.016,0,0,13882,66807,1.2 outline 129.600 x 194.400 um at 54.22% from a 1.08 um margin; M8 straps at 5.76 um a net; drop 1.05% VDD; sign-off passed with lock and goals; every own check passed; recorded
+r15_release_1_2,2026-12-25,2e142eb,release sign-off,0.037,0.000,0.016,0,0,13882,66807,release 1.2; clean checkout with the lock in place and the release bars; sign-off with goals on die area width and height, record and rebuilt passed; every own check passed; same views as r14; first attempt stopped by the out-of-memory killer with three runs side by side
+r16_outline_1_1,2026-12-25,2e142eb,sign-off,0.036,0.000,0.015,0,0,13816,66246,1.1 outline rebuilt from release 1.2's commit; sign-off passed with its die area and views; every view equal to r12's; floorplan check fails on the aspect as G4 states
+r17_outline_1_0,2026-12-25,2e142eb,sign-off,0.039,0.000,0.013,0,0,13835,66388,1.0 outline rebuilt from release 1.2's commit beside r15; sign-off passed with its die area and views; every view equal to r10's; grid check and one-pattern trial route fail as G1 states
