@@ -131,8 +131,8 @@ Open or weak
   trial route, as G1 states.
 - The worst drop is still at the group buffer, which takes its supply
   through one VSS and two VDD M5 straps.
-- The margin of 1.08 um is the plan's; 0.81 um also meets the utilization
-  band and was not built.
+- A margin of 0.81 um also meets the utilization band and was not built,
+  so nothing measured favours 1.08 um over it.
 - The macros have typical-only timing views, taken at SS and FF with a 10%
   derate. Every arc and path through a macro is an estimate, the worst hold
   path at FF among them (into the probability store's address).

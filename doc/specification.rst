@@ -828,11 +828,11 @@ We take 1.08 um (20 sites, 4 rows). The core is 127.440 x 192.240 um,
 2,360 sites by 712 rows (24,499.1 um2). It starts at 54.22% in the
 floorplan log and at 54.35% in the floorplan check, which counts the spare
 cells too. A margin of 0.81 um is also inside the band, but it was not
-built. We chose 1.08 um because it is the plan's margin and because it
-keeps four rows between the die edge and the first cell row on every side,
-for the pins' access and for the ring registers next to the west and east
-pins. No measurement favours it over 0.81 um. The outline is in
-``flow/outline_1_2.tcl``.
+built. We chose 1.08 um because it keeps four rows between the die edge
+and the first cell row on every side, for the pins' access and for the ring
+registers next to the west and east pins, and because the architecture plan
+sized the outline with it. No measurement favours it over 0.81 um. The
+outline is in ``flow/outline_1_2.tcl``.
 
 The three macros of the west column are 42 + 46.8 + 46.8 = 135.6 um tall,
 144.24 um with the two 4.32 um channels between them and 148.56 um with
