@@ -946,6 +946,14 @@ the west pins and its output register next to the east pins. Signals are
 routed on M1 to M6. M7 is kept clear for the chip's routes except for via
 landings, and M8 and M9 carry power.
 
+The clock, reset and scan pins enter on the north edge over the two western
+lanes, between the lanes' west edge and their middle (x = 38.65 to
+83.59 um in the 1.2 outline), above the lanes that hold most of the
+``clk`` sinks. The quantizer pins lie east of them, up to the group buffer's
+channel. In the 1.2 layout ``ring_clk`` enters at x = 38.700 um and ``clk``
+at x = 53.772 um (1.1: 39.756 and 55.116 um). The pin-order file gives
+every position.
+
 Every pin is centred on the kit's track of its layer, counted from the die's
 origin: north and south pins at x = 0.012 + k x 0.048 um on M5, and ring pins
 at y = 0.012 + k x 0.048 um on M4. In the 1.1 and 1.2 outlines the width is
