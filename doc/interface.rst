@@ -371,17 +371,19 @@ Commands
      - make the next-frame half current
    * - 3
      - clear
-     - clear the sticky status bits ``malformed`` and ``no_table``
+     - clear the sticky status bits ``malformed``, ``no_table`` and, from
+       release 1.3, ``command_overflow``
    * - 0, 4 to 7
      - none
      - no action; the word is forwarded
 
 Commands are taken in the order received and never stall the bridge. A
 clear acts at once. A build or swap that must wait is held until it can
-act, and a later build waits behind an earlier swap. At most eight builds
-and swaps may wait at once. The block does not guard against a ninth, so
+act, and a later build waits behind an earlier swap. The queue holds eight
+builds and swaps. Release 1.2 does not guard against a ninth, so with it
 software sends a new build or swap only while fewer than eight of its
-commands are pending. A build starts once no group in
+commands are pending. Release 1.3 drops a ninth as the next section
+describes. A build starts once no group in
 flight reads the next-frame half, and runs in the rate tables' free cycles
 (two of every 18 while groups stream, every cycle otherwise). A swap waits
 for any earlier build to finish. It then takes effect at once if no group
@@ -393,6 +395,51 @@ latched at its beat 0. A swap exchanges the halves and their valid bits.
 A ring write to a probability row during a build may or may not be seen by
 that build, so the order is free. Software finishes its writes before it
 sends a build.
+
+Command queue guard (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A build or swap reaches the sequencer in one ``clk`` cycle, the cycle in
+which the bridge hands it over. It is dropped when eight builds and swaps
+wait in that cycle and none leaves the queue in the same cycle. A build
+leaves the queue in the cycle in which it finishes, and a swap in the cycle
+in which it takes effect. A command that arrives in the cycle in which one
+leaves is accepted, and eight wait after that cycle. A dropped command
+changes neither the tables, the halves nor the queue, and the commands
+after it are taken as usual.
+
+A drop sets the sticky status bit ``command_overflow`` (bit 8) at the
+``clk`` edge that ends its cycle. It is also reported to the ring side as a
+completion of its kind one cycle later, as a build that finished or a swap
+that took effect would be. So the pending bits clear once every accepted
+command has acted and every dropped one has been dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - In the cycle of a ninth build or swap
+     - Outcome
+   * - a build finishes or a swap takes effect
+     - the command is accepted
+   * - the report of a command that left in the cycle before
+     - both are reported, the drop one cycle after the other. A drop needs
+       a cycle in which none leaves, so its report never shares a cycle
+       with another completion report.
+   * - a clear
+     - cannot occur, because the sequencer receives at most one command a
+       cycle
+   * - core reset or ring reset
+     - cannot occur, because no command reaches the sequencer while either
+       reset acts on the bridge
+
+A clear clears ``command_overflow`` at the edge that ends its cycle, and a
+drop in any later cycle sets it again. The core reset clears the bit and
+empties the queue. The ring reset alone leaves the bit and the queue as
+they are. Completions of commands that the sequencer took before a ring
+reset, drops included, are not counted against commands accepted after
+it. In release 1.2 a ninth build or swap overwrites the swap bit of the
+queue's head, so the head can act as the wrong kind and what later
+commands do is not defined.
 
 Status
 ~~~~~~
@@ -432,14 +479,18 @@ count n reads instance n along the ring. Replies pass through unchanged.
    * - 7
      - ``core_reset``
      - the core is in reset, as seen from the ring side
-   * - [25:8]
+   * - 8
+     - ``command_overflow``
+     - a build or swap was dropped because eight were waiting (sticky,
+       release 1.3; zero in release 1.2)
+   * - [25:9]
      - zero
      -
 
 The pending bits are set in the ring cycle that accepts the command, so a
 status read in the next ring cycle shows them. They clear when the core
-reports completion. Bits 2 to 6 are copied from the core and are at most
-40 ``ring_clk`` cycles old.
+reports completion. Bits 2 to 6, and bit 8 in release 1.3, are copied from
+the core and are at most 40 ``ring_clk`` cycles old.
 
 Resets
 ------
@@ -455,7 +506,8 @@ Core reset (``rst_n``) alone:
 - drops every group in flight and any open group, and ends a build;
 - selects half 0 as current and marks both halves not valid, so a build
   and a swap are needed before groups give results again;
-- clears the staging register and the sticky status bits;
+- clears the staging register and the sticky status bits, ``command_overflow``
+  included;
 - keeps the contents of the probability store and the rate tables;
 - drives ``tp_valid`` low from the second ``clk`` edge after the first
   edge that samples ``rst_n`` low, until after the reset ends;
@@ -470,7 +522,8 @@ Ring reset (``ring_rst_n``) alone:
   until after the reset ends;
 - clears the pending bits and the bridge on both sides (commands not yet
   taken by the core are lost);
-- leaves the stream, the current half and a running build alone.
+- leaves the stream, the current half, a running build, the command queue
+  and ``command_overflow`` alone.
 
 First access after a reset. For the core, let E be the first ``clk`` edge
 that samples ``rst_n`` high. An input beat sampled at edge E + 2 or later is
