@@ -9,9 +9,29 @@ OUTLINE ?= 1_2
 ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
 $(error OUTLINE must be one of: $(OUTLINES))
 endif
-BUILD := build/$(OUTLINE)
+
+# METAL-ONLY RELEASES
+# Release 1.3 changes only the metal of release 1.2's routed database. It
+# builds in build/1_3 with RELEASE=1_3, from that database and from a copy
+# of the RTL and testbench to which the patches of eco/ are applied.
+ECO_RELEASES := 1_3
+RELEASE ?= $(OUTLINE)
+ifneq ($(filter $(RELEASE),$(ECO_RELEASES)),)
+ifneq ($(OUTLINE),1_2)
+$(error RELEASE=$(RELEASE) is a change of the 1_2 outline)
+endif
+ECO_RELEASE := $(RELEASE)
+else ifneq ($(RELEASE),$(OUTLINE))
+$(error RELEASE must be the outline's or one of: $(ECO_RELEASES))
+endif
+
+BUILD := build/$(RELEASE)
+ifdef ECO_RELEASE
+SIGNOFF_CONFIG := signoff/eco_$(ECO_RELEASE)/$(TOP).toml
+else
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_NAME := $(TOP)-$(OUTLINE)
+endif
+SIGNOFF_NAME := $(TOP)-$(RELEASE)
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -D outline=$(OUTLINE)
 
 # SOURCES
@@ -25,6 +45,9 @@ endif
 MACRO_MODELS := $(sort $(wildcard rtl/macros/*.sv))
 BENCH_TOP := $(call design_field,d["bench"]["top"])
 BENCH_FILES := $(call design_field,d["bench"]["files"])
+SIM_RUNS := tb/runs.txt
+XPROP_BENCH := tb/xprop_tb.sv
+TOP_RTL := rtl/$(TOP).sv
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -34,6 +57,10 @@ LAYOUT_NETLIST := $(BUILD)/synth/$(TOP).v
 LAYOUT_OUTLINE := flow/outline_$(OUTLINE).tcl
 HANDOFF_DIR := $(BUILD)/handoff
 
+ifdef ECO_RELEASE
+include eco/eco.mk
+include flow/eco.mk
+endif
 include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
@@ -48,6 +75,9 @@ include scripts/spares.mk
 CHECKS += check-floorplan check-grid
 ifneq ($(OUTLINE),1_0)
 CHECKS += check-spares
+endif
+ifdef ECO_RELEASE
+CHECKS += check-start
 endif
 
 .PHONY: model cases sim lint synth equiv equiv-place signoff-early signoff ci clean FORCE
@@ -73,7 +103,6 @@ cases:
 
 # SIMULATION
 SIM_DIR := $(BUILD)/sim
-SIM_RUNS := tb/runs.txt
 
 $(SIM_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
@@ -162,7 +191,7 @@ signoff-early: $(LAYOUT_DIR)/place.odb
 # figures in runs/signoff.csv).
 SIGNOFF_DIR := $(BUILD)/signoff/$(SIGNOFF_NAME)
 
-signoff: handoff
+signoff: handoff $(ECO_DESIGN)
 	@status=0; \
 	$(SIGNOFF_RUN) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

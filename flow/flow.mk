@@ -15,6 +15,9 @@ LAYOUT_COMMON = flow/setup.tcl $(wildcard constraints/*.sdc)
 	check-floorplan check-floorplan-selftest
 
 # STAGES
+# A metal-only release has no stages of its own before its change, which
+# starts from the routed database of the release that it changes
+ifndef ECO_RELEASE
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 pdn: $(LAYOUT_DIR)/pdn.odb
 scan: $(LAYOUT_DIR)/scan.odb
@@ -32,6 +35,7 @@ $(LAYOUT_DIR)/scan.odb: flow/scan.tcl flow/spares.tcl $(LAYOUT_DIR)/pdn.odb $(LA
 
 $(LAYOUT_DIR)/place.odb: flow/place.tcl $(LAYOUT_DIR)/scan.odb $(LAYOUT_COMMON)
 	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/place.tcl > $(LAYOUT_DIR)/place.log 2>&1 || { tail -20 $(LAYOUT_DIR)/place.log; exit 1; }
+endif
 
 # Global routing once after placement, to judge congestion
 layout-congestion: $(LAYOUT_DIR)/place.odb flow/congestion.tcl
@@ -46,11 +50,13 @@ layout-picture: $(LAYOUT_DIR)/final.def
 # Utilization is held at the scan stage, before repairs add cells, and the
 # rest on the placed design.
 CHECK_FLOORPLAN = PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+FLOORPLAN_SCAN_DEF ?= $(LAYOUT_DIR)/scan.def
+FLOORPLAN_PLACED_DEF ?= $(LAYOUT_DIR)/place.def
 
-check-floorplan: $(LAYOUT_DIR)/place.odb
-	CHECK_STAGE=floorplan CHECK_DEF=$(LAYOUT_DIR)/scan.def $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/check_floorplan.log 2>&1 \
+check-floorplan: $(LAYOUT_DIR)/place.odb $(FLOORPLAN_SCAN_DEF) $(FLOORPLAN_PLACED_DEF)
+	CHECK_STAGE=floorplan CHECK_DEF=$(FLOORPLAN_SCAN_DEF) $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/check_floorplan.log 2>&1 \
 		|| { grep "^FAIL" $(LAYOUT_DIR)/check_floorplan.log; tail -3 $(LAYOUT_DIR)/check_floorplan.log; exit 1; }
-	CHECK_STAGE=place CHECK_DEF=$(LAYOUT_DIR)/place.def $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/check_placement.log 2>&1 \
+	CHECK_STAGE=place CHECK_DEF=$(FLOORPLAN_PLACED_DEF) $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/check_placement.log 2>&1 \
 		|| { grep "^FAIL" $(LAYOUT_DIR)/check_placement.log; tail -3 $(LAYOUT_DIR)/check_placement.log; exit 1; }
 	grep -h "^check_floorplan" $(LAYOUT_DIR)/check_floorplan.log $(LAYOUT_DIR)/check_placement.log
 
@@ -79,11 +85,13 @@ check-floorplan-selftest: $(LAYOUT_DIR)/place.odb
 # CLOCK TREE, ROUTING AND FINISH
 .PHONY: cts route final abstract gds handoff
 
-cts: $(LAYOUT_DIR)/cts.odb
-route: $(LAYOUT_DIR)/route.odb
 final: $(LAYOUT_DIR)/final.odb
 abstract: $(LAYOUT_DIR)/trellis_optimizer.lef
 gds: $(LAYOUT_DIR)/final.gds
+
+ifndef ECO_RELEASE
+cts: $(LAYOUT_DIR)/cts.odb
+route: $(LAYOUT_DIR)/route.odb
 
 $(LAYOUT_DIR)/cts.odb: flow/cts.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_COMMON) $(LAYOUT_HOOKS)
 	$(LAYOUT_ENV) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) -exit -no_init flow/cts.tcl > $(LAYOUT_DIR)/cts.log 2>&1 || { tail -20 $(LAYOUT_DIR)/cts.log; exit 1; }
@@ -94,6 +102,7 @@ $(LAYOUT_DIR)/route.odb: flow/route.tcl $(LAYOUT_DIR)/cts.odb $(LAYOUT_COMMON)
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: \
 		flow/finish.tcl $(LAYOUT_DIR)/route.odb $(LAYOUT_COMMON)
 	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1 || { tail -20 $(LAYOUT_DIR)/finish.log; exit 1; }
+endif
 
 # The abstract opens M7 apart from the supply landings and the pin layers
 # around each pin

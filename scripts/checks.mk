@@ -55,7 +55,7 @@ XPROP_DIR := $(CHECKS_DIR)/xprop
 
 $(XPROP_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) -v $(KIT_CELL_MODELS) tb/xprop_tb.sv > $@
+	@printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) -v $(KIT_CELL_MODELS) $(XPROP_BENCH) > $@
 
 check-xprop: $(XPROP_DIR)/files.f
 	@$(call sim_command,$<,xprop_tb,) > $(XPROP_DIR)/xprop.log 2>&1; \
@@ -66,8 +66,8 @@ check-xprop: $(XPROP_DIR)/files.f
 # Copy of the top whose ring reset never reaches its synchronizers
 check-xprop-selftest: $(XPROP_DIR)/files.f
 	@mkdir -p $(XPROP_DIR)/selftest
-	sed 's/^\(\s*\.d\s*\)(ring_rst_n),/\1(1'"'"'b1),/' rtl/$(TOP).sv > $(XPROP_DIR)/selftest/$(TOP).sv
-	sed 's#^rtl/$(TOP).sv$$#$(XPROP_DIR)/selftest/$(TOP).sv#' $< > $(XPROP_DIR)/selftest/files.f
+	sed 's/^\(\s*\.d\s*\)(ring_rst_n),/\1(1'"'"'b1),/' $(TOP_RTL) > $(XPROP_DIR)/selftest/$(TOP).sv
+	sed 's#^$(TOP_RTL)$$#$(XPROP_DIR)/selftest/$(TOP).sv#' $< > $(XPROP_DIR)/selftest/files.f
 	$(call expect_failure,$(call sim_command,$(XPROP_DIR)/selftest/files.f,xprop_tb,),$(XPROP_DIR)/selftest/xprop.log)
 
 # THRESHOLD MIX

@@ -1,0 +1,52 @@
+# PATCHED COPY
+# The RTL, testbench, runs list and test cases of release 1.2 stay as they
+# are, so that the base database rebuilds. The change's RTL and the guard's
+# tests are patches that are applied to a copy in the build folder, and a
+# patch that needs fuzz or an offset stops the build.
+ECO_DIR := $(BUILD)/eco
+ECO_PATCHES := eco/guard_rtl.patch eco/guard_tb.patch
+ECO_SOURCES := design.json $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/runs.txt tests/cases/*))
+ECO_DESIGN := $(ECO_DIR)/design.json
+SPARE_MAP := eco/spare_map_$(ECO_RELEASE).txt
+
+RTL_FILES := $(addprefix $(ECO_DIR)/,$(RTL_FILES))
+BENCH_FILES := $(addprefix $(ECO_DIR)/,$(BENCH_FILES))
+SIM_RUNS := $(ECO_DIR)/tb/runs.txt
+XPROP_BENCH := $(ECO_DIR)/tb/xprop_tb.sv
+TOP_RTL := $(ECO_DIR)/rtl/$(TOP).sv
+
+$(ECO_DIR)/inputs.sha: FORCE
+	$(call stamp,patch,$(ECO_PATCHES) $(ECO_SOURCES))
+
+$(ECO_DIR)/applied: $(ECO_DIR)/inputs.sha
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/tests $@
+	mkdir -p $(ECO_DIR)/tests
+	cp -r rtl tb $(ECO_DIR)/
+	cp -r tests/cases $(ECO_DIR)/tests/
+	@for patch in $(ECO_PATCHES); do \
+		test -f $$patch || { echo "eco: $$patch is missing"; exit 1; }; \
+		patch -d $(ECO_DIR) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch < $$patch > $(ECO_DIR)/patch.log 2>&1 \
+			|| { cat $(ECO_DIR)/patch.log; echo "eco: $$patch does not apply to the release 1.2 files"; exit 1; }; \
+		if grep -q -i "offset\|fuzz" $(ECO_DIR)/patch.log; then \
+			cat $(ECO_DIR)/patch.log; echo "eco: $$patch applies only with an offset or fuzz"; exit 1; \
+		fi; \
+		echo "applied $$patch"; \
+	done
+	touch $@
+
+$(RTL_FILES) $(BENCH_FILES) $(SIM_RUNS) $(XPROP_BENCH): $(ECO_DIR)/applied ;
+
+# The copy's design description names the copy's files and runs
+$(ECO_DESIGN): $(ECO_DIR)/applied eco/eco.mk
+	python3 -c 'import json, sys; \
+		prefix = sys.argv[1]; \
+		design = json.load(open("design.json")); \
+		design["files"] = [prefix + "/" + name for name in design["files"]]; \
+		design["bench"]["files"] = [prefix + "/" + name for name in design["bench"]["files"]]; \
+		design["bench"]["data"] += [prefix + "/" + name for name in design["bench"]["data"]]; \
+		runs = [line.strip() for line in open(prefix + "/tb/runs.txt")]; \
+		design["bench"]["plusargs"] = [line for line in runs if line and not line.startswith("#")]; \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_DIR) $@
+
+.PHONY: eco-copy
+eco-copy: $(ECO_DESIGN)
