@@ -412,6 +412,218 @@ def chain_faults(name, spare, netlist, connections):
     return []
 
 
+# SPARE MAP
+ECO_PREFIX = "eco_"
+REFERENCE_DEPTH = 16
+
+
+class SpareMap:
+    def __init__(self):
+        self.nets = {}                    # release 1.2 net: its driver and line
+        self.spares = {}                  # used spare: cluster, cell, signal, pins and line
+        self.moves = {}                   # (instance, pin): from, to and line
+        self.faults = []
+        self.resolved = {}                # (instance, pin): ("net", name) or ("pin", instance, pin)
+        self.readers = defaultdict(set)   # spare output: the map's pins on its net
+        self.members = defaultdict(set)   # eco net: the map's pins on it
+        self.drivers = defaultdict(set)   # eco net: the map's outputs on it
+
+
+def split_pin(text):
+    instance, slash, pin = text.rpartition("/")
+    return (instance, pin) if slash and instance and pin else None
+
+
+def read_spare_map(path):
+    table = SpareMap()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            where = f"{path}:{number}"
+            kind = words[0]
+            if kind == "net" and len(words) >= 4 and split_pin(words[2]):
+                if words[1] in table.nets:
+                    table.faults.append(f"{where}: net {words[1]} is listed twice")
+                table.nets[words[1]] = {"driver": split_pin(words[2]), "where": where}
+            elif kind == "spare" and len(words) >= 6 and all(re.fullmatch(r"[^=]+=[^=]+", word) for word in words[5:]):
+                name = words[1]
+                if name in table.spares:
+                    table.faults.append(f"{where}: spare {name} is listed twice")
+                pins = {}
+                for word in words[5:]:
+                    pin, net = word.split("=")
+                    if pin in pins:
+                        table.faults.append(f"{where}: pin {pin} of {name} is listed twice")
+                    pins[pin] = net
+                table.spares[name] = {"cluster": words[2], "cell": words[3], "signal": words[4],
+                                      "pins": pins, "where": where}
+            elif kind == "move" and len(words) >= 6:
+                key = (words[1], words[2])
+                if key in table.moves:
+                    table.faults.append(f"{where}: pin {words[1]}/{words[2]} is moved twice")
+                table.moves[key] = {"from": words[3], "to": words[4], "where": where}
+            else:
+                table.faults.append(f"{where}: cannot read '{line.strip()}'")
+    if not table.spares:
+        table.faults.append(f"{path} lists no spare")
+    return table
+
+
+def check_map(table, spares, ties, masters, layout):
+    """Faults of the map itself, found against the spare list, the cell LEFs and the layout's cells."""
+    faults = table.faults
+    wanted = {}
+
+    # Spare lines
+    for name, entry in table.spares.items():
+        where = entry["where"]
+        spare = spares.get(name)
+        if spare is None:
+            faults.append(f"{where}: spare {name} is not in the spare list")
+            continue
+        master = spare["master"]
+        if entry["cluster"] != spare["unit"]:
+            faults.append(f"{where}: spare {name} is in cluster {spare['unit']}, not {entry['cluster']}")
+        if master != entry["cell"] and not master.startswith(entry["cell"] + "_"):
+            faults.append(f"{where}: spare {name} is {master}, not {entry['cell']}")
+        flop = is_register(master)
+        outputs = 0
+        for pin, net in entry["pins"].items():
+            info = masters[master]["pins"].get(pin)
+            if info is None or info["use"] in {"POWER", "GROUND"}:
+                faults.append(f"{where}: spare {name} ({master}) has no pin {pin}")
+                continue
+            if flop and pin != "D":
+                faults.append(f"{where}: spare flop {name} lists {pin}, but a used flop keeps every pin but D")
+                continue
+            if info["direction"] == "OUTPUT":
+                outputs += 1
+                if not net.startswith(ECO_PREFIX):
+                    faults.append(f"{where}: spare {name} output {pin} is listed on {net}, "
+                                  f"but a spare can drive only a new {ECO_PREFIX}* net")
+                    continue
+                table.drivers[net].add((name, pin))
+            wanted[(name, pin)] = (net, where)
+        if not flop and not outputs:
+            faults.append(f"{where}: spare gate {name} is listed with no output")
+
+    # Move lines
+    for (instance, pin), move in table.moves.items():
+        where = move["where"]
+        component = layout.components.get(instance)
+        if component is None:
+            faults.append(f"{where}: {instance} is not in the layout")
+            continue
+        if instance in spares or instance in ties:
+            faults.append(f"{where}: {instance} is a spare cell or tie, which a spare line must list")
+            continue
+        info = masters.get(component["master"], {"pins": {}})["pins"].get(pin)
+        if info is None:
+            faults.append(f"{where}: {instance} ({component['master']}) has no pin {pin}")
+            continue
+        if not move["to"].startswith(ECO_PREFIX) or move["to"] == move["from"]:
+            faults.append(f"{where}: {instance}/{pin} moves from {move['from']} to {move['to']}, "
+                          f"which is not a new {ECO_PREFIX}* net")
+            continue
+        if info["direction"] == "OUTPUT":
+            table.drivers[move["to"]].add((instance, pin))
+        wanted[(instance, pin)] = (move["to"], where)
+
+    # Net references
+    for key, (net, where) in wanted.items():
+        target, fault = resolve(table, net, spares, masters)
+        if fault:
+            faults.append(f"{where}: {key[0]}/{key[1]}: {fault}")
+            continue
+        table.resolved[key] = target
+        if target[0] == "pin":
+            table.readers[target[1:]].add(key)
+        elif target[1].startswith(ECO_PREFIX):
+            table.members[target[1]].add(key)
+    for net in sorted(table.members):
+        if len(table.drivers[net]) != 1:
+            faults.append(f"net {net} has {len(table.drivers[net])} drivers in the map")
+    return faults
+
+
+def resolve(table, net, spares, masters):
+    for _ in range(REFERENCE_DEPTH):
+        if net in table.nets or net.startswith(ECO_PREFIX):
+            return ("net", net), None
+        reference = split_pin(net)
+        if reference is None:
+            return None, f"{net} is neither a release 1.2 net of the map, a new {ECO_PREFIX}* net nor INSTANCE/PIN"
+        instance, pin = reference
+        spare = spares.get(instance)
+        if spare is None:
+            return None, f"{net} is not a pin of a listed spare"
+        info = masters[spare["master"]]["pins"].get(pin)
+        if info is None or info["direction"] != "OUTPUT":
+            return None, f"{net} is not an output of {instance} ({spare['master']})"
+        if instance not in table.spares:
+            return None, f"{net} is an output of {instance}, which the map does not list as used"
+        following = table.spares[instance]["pins"].get(pin)
+        if following is None:
+            return ("pin", instance, pin), None
+        net = following
+    return None, f"the references through {net} go round in a loop"
+
+
+def map_faults(table, layout, netlist):
+    """The map's nets and moved pins against the layout."""
+    faults = []
+
+    # Nets read
+    for net, entry in table.nets.items():
+        if net not in layout.nets:
+            faults.append(f"net {net} of the map is not in the layout")
+            continue
+        drivers, unknown = netlist.drivers(net)
+        if drivers != [entry["driver"]] or unknown:
+            found = ", ".join([pin_text(driver) for driver in drivers] + unknown)
+            faults.append(f"net {net} is driven by {found or 'nothing'}, "
+                          f"the map gives {entry['driver'][0]}/{entry['driver'][1]}")
+
+    # New nets
+    for net, pins in sorted(table.members.items()):
+        if net not in layout.nets:
+            faults.append(f"net {net} of the map is not in the layout")
+            continue
+        extra = sorted(set(layout.nets[net]) - pins, key=pin_text)
+        if extra:
+            faults.append(f"net {net} also connects {', '.join(pin_text(pin) for pin in extra[:3])}"
+                          f"{' and more' if len(extra) > 3 else ''}, which the map does not list")
+    stray = sorted(net for net in layout.nets if net.startswith(ECO_PREFIX) and net not in table.members)
+    if stray:
+        faults.append(f"{len(stray)} {ECO_PREFIX}* nets are not in the map, first {', '.join(stray[:3])}")
+
+    # Moved pins
+    for key, move in table.moves.items():
+        if key not in table.resolved:
+            continue
+        actual = layout.pin_net.get(key)
+        if actual != move["to"]:
+            faults.append(f"{key[0]}/{key[1]} is on {actual or 'no net'}, "
+                          f"but the map moves it from {move['from']} to {move['to']}")
+    return faults
+
+
+def pin_text(pin):
+    instance, name = pin
+    return f"{instance}/{name}" if instance else f"port {name}"
+
+
+def expected_net(table, key, layout):
+    target = table.resolved.get(key)
+    if target is None:
+        return None
+    if target[0] == "net":
+        return target[1]
+    return layout.pin_net.get(target[1:])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("spare_list")
@@ -420,12 +632,14 @@ def main():
     parser.add_argument("--max-distance", type=float, default=25.0, help="um")
     parser.add_argument("--min-flops", type=int, default=30)
     parser.add_argument("--min-gates", type=int, default=120)
+    parser.add_argument("--map", help="spare map of a metal-only change")
     args = parser.parse_args()
 
     try:
         units, spares, ties = read_spare_list(args.spare_list)
         masters = read_cell_lefs(args.cell_lef)
         layout = read_def(args.def_file)
+        table = read_spare_map(args.map) if args.map else None
     except (OSError, ValueError, IndexError, Unparsed) as error:
         print(f"check-spares: {error}")
         return 1
@@ -437,6 +651,8 @@ def main():
     if unknown:
         print(f"check-spares: masters not in the cell LEFs: {', '.join(unknown)}")
         return 1
+    if table:
+        failures += check_map(table, spares, ties, masters, layout)
 
     # SPARES
     print("TABLE spare name master unit clock x_um y_um orient status tie pins")
@@ -451,6 +667,8 @@ def main():
         gates += not flop
         kinds[spare["master"]] += 1
         tie = spare["tie"] or "none"
+        used = table.spares.get(name) if table else None
+        listed_pins = used["pins"] if used else {}
         if spare["tie"] is None:
             failures.append(f"spare {name} has no tie in the list")
         if component is None:
@@ -464,7 +682,21 @@ def main():
         if flop and not {"D", "SE", "SI", "CLK"} <= set(inputs):
             failures.append(f"spare {name} ({master}) is not a scan flop with D, SE, SI and CLK")
             tied = [pin for pin in tied if pin in inputs]
+        tied = [pin for pin in tied if pin not in listed_pins]
         connections = []
+
+        # Listed pins
+        for pin, listed_net in listed_pins.items():
+            net = layout.pin_net.get((name, pin))
+            connections.append(f"{pin}=net:{net}" if net else f"{pin}=open")
+            if (name, pin) not in table.resolved:
+                continue
+            wanted = expected_net(table, (name, pin), layout)
+            if wanted is None:
+                failures.append(f"spare {name} {pin} is listed on {listed_net}, which is on no net in the layout")
+            elif net != wanted:
+                failures.append(f"spare {name} {pin} is on {net or 'no net'}, but the map lists {listed_net}"
+                                + (f" ({wanted})" if wanted != listed_net else ""))
 
         # Tied inputs
         for pin in tied:
@@ -482,6 +714,8 @@ def main():
                 held = ", ".join(driver_masters) or "nothing"
                 extra = f" and pins of unknown direction ({', '.join(strangers[:3])})" if strangers else ""
                 failures.append(f"spare {name} input {pin} is untied: net {net} is driven by {held}{extra}")
+            elif used and drivers[0][0] != spare["tie"]:
+                failures.append(f"spare {name} input {pin} is on net {net} of {drivers[0][0]}, not of its own tie {tie}")
 
         # Flop clock, enable and chain
         if flop and "SE" in inputs:
@@ -497,14 +731,25 @@ def main():
             failures += chain_faults(name, spare, netlist, connections)
             for pin in outputs:
                 net = layout.pin_net.get((name, pin))
-                load_count = len(netlist.loads(net, (name, pin))) if net else 0
-                connections.append(f"{pin}=net:{net},loads={load_count}" if net else f"{pin}=open")
-                if load_count == 0:
+                loads = netlist.loads(net, (name, pin)) if net else []
+                if used:
+                    readers = table.readers.get((name, pin), set())
+                    chain = [load for load in loads if load not in readers]
+                    connections.append(f"{pin}=net:{net},loads={len(loads)},map={len(loads) - len(chain)}"
+                                        if net else f"{pin}=open")
+                    if not chain:
+                        failures.append(f"spare {name} {pin} drives nothing but the map's pins, "
+                                        f"so the flop has left its scan chain")
+                    continue
+                connections.append(f"{pin}=net:{net},loads={len(loads)}" if net else f"{pin}=open")
+                if not loads:
                     failures.append(f"spare {name} {pin} drives nothing, so the flop is not on a scan chain")
 
         # Gate outputs must stay open
         if not flop:
             for pin in outputs:
+                if pin in listed_pins:
+                    continue
                 net = layout.pin_net.get((name, pin))
                 loads = netlist.loads(net, (name, pin)) if net else []
                 connections.append(f"{pin}=net:{net},loads={len(loads)}" if loads else f"{pin}=open")
@@ -517,6 +762,8 @@ def main():
             where = "- - -"
         else:
             where = f"{component['x'] / scale:.3f} {component['y'] / scale:.3f} {component['orient']}"
+        if used:
+            connections.insert(0, f"used {used['signal']}")
         print(f"TABLE spare {name} {component['master']} {spare['unit']} {spare['clock']} {where} "
               f"{component['status']} tie {tie} " + " ".join(connections))
 
@@ -532,6 +779,10 @@ def main():
     if unlisted:
         failures.append(f"{len(unlisted)} cells named {SPARE_PREFIX}* are not in the list, "
                         f"first {', '.join(unlisted[:3])}")
+
+    # MAP NETS AND MOVES
+    if table:
+        failures += map_faults(table, layout, netlist)
 
     # UNIT CENTROIDS
     listed = set(spares) | set(ties)
@@ -576,15 +827,40 @@ def main():
     if gates < args.min_gates:
         failures.append(f"{gates} spare gates, fewer than {args.min_gates}")
 
+    # Used and left by cluster
+    if table:
+        in_use = {name for name in table.spares if name in spares}
+        for unit in units:
+            members = [name for name, spare in spares.items() if spare["unit"] == unit]
+            taken = [name for name in members if name in in_use]
+            left = [name for name in members if name not in in_use]
+            flops_left = sum(is_register(spares[name]["master"]) for name in left)
+            print(f"TABLE cluster {unit} spares {len(members)} used {len(taken)} left {len(left)} "
+                  f"flops_left {flops_left} gates_left {len(left) - flops_left} used_spares {','.join(taken) or '-'}")
+        flops_used = sum(is_register(spares[name]["master"]) for name in in_use)
+
     print(f"FIGURE spare_cells {len(spares)}")
     print(f"FIGURE spare_flops {flops}")
     print(f"FIGURE spare_gates {gates}")
     print(f"FIGURE spare_ties {len(ties)}")
     print(f"FIGURE spare_unit_distance_um_max {max(distances, default=float('nan')):.3f}")
+    if table:
+        print(f"FIGURE spare_cells_used {len(in_use)}")
+        print(f"FIGURE spare_flops_used {flops_used}")
+        print(f"FIGURE spare_gates_used {len(in_use) - flops_used}")
+        print(f"FIGURE spare_cells_left {len(spares) - len(in_use)}")
+        print(f"FIGURE spare_flops_left {flops - flops_used}")
+        print(f"FIGURE spare_gates_left {gates - len(in_use) + flops_used}")
     for line in failures:
         print(f"FAIL {line}")
     if failures:
         return 1
+    if table:
+        print(f"PASS {len(in_use)} spares ({flops_used} flops) are connected as {args.map} lists, on their own ties "
+              f"elsewhere, with {len(table.moves)} moved pins and {len(table.members)} new nets as listed, and "
+              f"{len(spares) - len(in_use)} spares in {len(units)} clusters are fixed where listed, tied, unused and on "
+              f"their clocks and chains, each cluster within {args.max_distance:g} um of its unit")
+        return 0
     print(f"PASS {flops} spare flops and {gates} spare gates in {len(units)} clusters are fixed where listed, "
           f"tied, unused and on their clocks and chains, each cluster within {args.max_distance:g} um of its unit")
     return 0
