@@ -80,7 +80,7 @@ ifdef ECO_RELEASE
 CHECKS += check-start
 endif
 
-.PHONY: model cases sim lint synth equiv equiv-place signoff-early signoff ci clean FORCE
+.PHONY: model cases sim lint synth equiv equiv-place signoff-early signoff ci ci-bench clean FORCE
 
 # CONTENT STAMPS
 # A stamp holds a hash of a stage's command and of its inputs' contents, and
@@ -111,7 +111,7 @@ $(SIM_DIR)/files.f: FORCE
 
 # Each line of the runs file holds the plusargs of one run, and a run passes
 # when the simulator exits cleanly and the bench ends on BENCH PASS.
-sim: $(SIM_DIR)/files.f
+sim: $(SIM_DIR)/files.f $(RTL_FILES) $(BENCH_FILES) $(SIM_RUNS)
 	@test -f $(SIM_RUNS) || { echo "sim: $(SIM_RUNS) is missing"; exit 1; }
 	@failed=0; \
 	while read -r plusargs; do \
@@ -130,7 +130,7 @@ sim: $(SIM_DIR)/files.f
 # LINT
 LINT_DIR := $(BUILD)/lint
 
-lint:
+lint: $(RTL_FILES)
 	@mkdir -p $(LINT_DIR)
 	@printf '`verilator_config\nlint_off -file "%s/*"\n' "$(FLOW_HOME)" > $(LINT_DIR)/kit.vlt
 	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module $(TOP) \
@@ -142,7 +142,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_DIR)/inputs.sha: FORCE
+$(SYNTH_DIR)/inputs.sha: FORCE $(RTL_FILES)
 	$(call stamp,$(call synth_command,$(SYNTH_DIR),$(FUNC_SDC),$(RTL_FILES)),$(wildcard design.json) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
@@ -197,10 +197,15 @@ signoff: handoff $(ECO_DESIGN)
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
+# The bench, coverage and mutants of a release, with the lock
+ci-bench: $(ECO_DESIGN)
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+
 ci:
 	$(MAKE) --no-print-directory lint
 	$(MAKE) -C model all check
-	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	$(MAKE) --no-print-directory ci-bench
+	$(MAKE) --no-print-directory RELEASE=1_3 lint ci-bench
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equiv-place

@@ -53,7 +53,7 @@ endef
 # X PROPAGATION
 XPROP_DIR := $(CHECKS_DIR)/xprop
 
-$(XPROP_DIR)/files.f: FORCE
+$(XPROP_DIR)/files.f: FORCE $(RTL_FILES) $(XPROP_BENCH)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) -v $(KIT_CELL_MODELS) $(XPROP_BENCH) > $@
 
