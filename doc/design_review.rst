@@ -8,7 +8,8 @@ and reported only faults they could show. The first review's findings are R1
 to R11, the second review's cases are C1 to C4, and the review of the
 signed-off block gave F1 to F5, with F6 and F7 found while they were
 closed. The review of release 1.0 gave G1 to G3, the review of release 1.1
-G4 and G5, and the review of the 1.2 outline plan H1 to H3. Each fix below is
+G4 and G5, the review of the 1.2 outline plan H1 to H3, and the review of
+the 1.3 change plan J1 to J5. Each fix below is
 now in the specification, and the last column names the run that must keep
 it fixed.
 
@@ -452,6 +453,95 @@ three findings are all low.
      - The specification derives the column's height with its channels and
        the core height free below it, 43.656 um in 1.2 (47.42 um in 1.1).
      - The specification, section Outline 1.2.
+
+Review of release 1.2
+---------------------
+
+A review read release 1.2 from what landed (runs r14 to r17, the
+outline's derivation, the floorplan and grid checks with their self-tests,
+the integration and release notes, the layout picture and the worst paths),
+without running anything. It found no fault that needs work before the next
+release. The weak points that stay listed are the macro paths, which rest
+on typical-only views, the DRC deck's draw of windows, the scan chains that
+are not reordered on the final placement (G3), and the 0.81 um margin,
+which was not built.
+
+Review of the 1.3 change plan
+-----------------------------
+
+A review read the plan's release 1.3 change against release 1.2's
+sequencer, ring bridge, status handshake and ring node, the interface
+note's commands, status and resets, the spare cells and the sign-off
+configuration, without a flow run. The guard's function held in every case
+worked: the full detect with a push and a pop in one cycle, a drop beside a
+real completion, the stale counts after a ring reset, the sticky bit
+against the handshake, the resets, a clear next to a drop and the reply
+multiplexer. At full the tail slot is the head's slot, so a drop must also
+block the swap-bit write, as the RTL patch does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix (or reason for none)
+     - Covering test or run
+   * - J1
+     - ``ring_out_data[8]`` is registered by the east edge and the only
+       ``ring_clk`` spare flip-flops are in the bridge cluster in the
+       north-west. The bit's net would run about 190 um, where an x1 spare
+       output reaches the 320 ps slew limit at SS near 125 um, and no cell
+       may be added to buffer it.
+     - high
+     - The bit runs through OR2x2 spares of the lane 2 and lane 3 clusters,
+       each with its second input on its tie, to the AO21 of the output
+       cluster. The pieces are 93.5, 77.7, 52.2 and 67.5 um, and the worst
+       slew on them is 202 ps at SS.
+     - The electrical and slack checks of run r19 at every corner and in
+       both modes, and the slew of every changed net in the change's log
+       (runs r18 and r19).
+   * - J2
+     - The layout scripts, constraints and Makefile are not frozen. An edit
+       that moves one repair buffer of release 1.2 still passes 1.2's
+       rebuilt check and 1.3's frozen check against the same changed
+       start, and 1.3's masks would no longer match the made base layers.
+     - medium
+     - The change's stage first holds the rebuilt release 1.2 netlist, DEF
+       and GDS to run r15's SHA-256 (``eco/release_1_2.sha256``) and stops
+       otherwise.
+     - check-start in runs r18 and r19, whose self-test fails on a copy of
+       the DEF with one cell a site further east.
+   * - J3
+     - The spare-cell check fails any spare that is untied or drives a
+       load, so a correct 1.3 layout always fails it.
+     - medium
+     - The check takes the spare map and holds the used spares to it pin by
+       pin, and the others to the 1.2 rule.
+     - check-spares on the 1.3 layout in runs r18 and r19, whose self-tests
+       fail on an unlisted spare that reads a map net or drives a moved
+       pin.
+   * - J4
+     - The only qualified entry for the status word names
+       ``u_ring_bridge.u_status.held_q``. The new bit runs from a spare
+       flip-flop on ``clk`` to one on ``ring_clk``, so the crossings check
+       would fail.
+     - low
+     - A qualified entry names ``spare_bridge_0`` to ``spare_bridge_5``.
+       The copy's hold-or-load select is the destination clock gate's
+       enable, which follows from the request synchronizer.
+     - The crossings check of runs r18 and r19 (one crossing under
+       ``qualified/spare_bridge_0``).
+   * - J5
+     - A frozen pending list that admits any row would let a failure of
+       the frozen release 1.2, such as its rebuilt check, land as an open
+       item.
+     - low
+     - The frozen list admits only the 1.1 outline's own row, rows of
+       ``trellis_optimizer-1_3`` and own rows named ``eco_1_3_*``. No
+       pending row of release 1.3 is listed.
+     - The lock check in CI and in run r19.
 
 Checked and found sound
 -----------------------

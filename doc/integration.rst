@@ -6,11 +6,34 @@ row, abutted west to east. Each instance has its own quantizer stream on the
 north edge and its own token packer stream on the south edge, and the four
 share one register ring that passes through them from west to east. The
 ports and formats are in the interface note, and the pin placement is in the
-specification, section Floorplan. This note describes release 1.2 and its
-outline, the one to integrate. Its figures name run r14, the whole sign-off
-of that outline, and the release run r15 repeated them. The 1.1 and 1.0
-outlines are kept only so that releases 1.1 and 1.0 can be rebuilt, and
-their figures are in their own run records (r11 to r13, r09 and r10).
+specification, section Floorplan. This note describes release 1.3, the one
+to integrate. It is release 1.2's layout with the command-queue guard added
+as a metal-only change on its spare cells, so its outline, pins, cells,
+clock tree and power grid are release 1.2's, and the figures of those name
+run r14, the whole sign-off of the 1.2 outline, which the release run r15
+repeated. Figures of the change name runs r18 and r19. Releases 1.2, 1.1
+and 1.0 are kept only so that they can be rebuilt, and their figures are in
+their own run records (r14 to r17, r11 to r13, r09 and r10).
+
+Release 1.3
+-----------
+
+For the chip, release 1.3 differs from release 1.2 in three ways:
+
+- Status bit 8 of a status reply, ``command_overflow``, is set when a
+  ninth build or swap is dropped, and a clear command or the core reset
+  clears it (the interface note, section Command queue guard). Software
+  that reads status can now tell that a command was lost. A dropped
+  command still clears its pending bit, as a completed one does.
+- Only the signal layers M1 to M6 and the vias V1 to V5 differ from
+  release 1.2. Every cell, its place, the fill, the clock tree, the pins and
+  M7 to M9 with V6 to V8 are those of release 1.2, which the frozen check
+  of run r19 holds. A chip that taped out release 1.2 changes these masks
+  only.
+- The views in ``handoff/1_3`` replace those of ``handoff/1_2``. The port
+  timing of the views is that of release 1.2 within the rebuilt check's
+  tolerance, since no port path changed.
+
 
 Outline and track grid
 ----------------------
@@ -407,6 +430,41 @@ A metal-only change uses them as follows:
 - The change is a script on the routed database, and its own sign-off holds
   the base layers frozen.
 
+Release 1.3 used 25 spares for the guard (``eco/spare_map_1_3.txt``), and
+these are left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Used by release 1.3
+     - Flip-flops left
+     - Gates left
+   * - ``lane0``, ``lane1``
+     - none
+     - 4 each
+     - 16 each
+   * - ``lane2``, ``lane3``
+     - one OR2x2 each, a repeater
+     - 4 each
+     - 15 each
+   * - ``sequencer``
+     - 1 flip-flop, 11 gates
+     - 4
+     - 9
+   * - ``bridge``
+     - 2 flip-flops (one on each clock), 8 gates
+     - 4 on ``clk``, 4 on ``ring_clk``
+     - 16
+   * - ``output``
+     - one AO21
+     - 5
+     - 19
+   * - total
+     - 3 flip-flops, 22 gates
+     - 33
+     - 106
+
 What a used spare gives up:
 
 - The change is not in the RTL, so the testbench, coverage, mutants and
@@ -421,14 +479,16 @@ The spare-cell check lists every spare, its tie, its inputs, its clock, scan
 enable and chain, and its place, and fails on a spare that has moved, lost
 its tie, been used, or lies more than 25 um from its unit (run r14: the
 largest distance from a cluster to its unit's register centroid is 2.5 um).
+For release 1.3 it holds the 25 used spares to the spare map instead, pin
+by pin.
 
 Hand-off views
 --------------
 
 The views that the chip reads as text are committed in the repository's
-handoff folder, ``handoff/1_2`` for this release and ``handoff/1_1`` and
-``handoff/1_0`` for releases 1.1 and 1.0, and every sign-off run rebuilds
-those of its outline and checks them equal.
+handoff folder, ``handoff/1_3`` for this release and ``handoff/1_2``,
+``handoff/1_1`` and ``handoff/1_0`` for the earlier ones, and every sign-off
+run rebuilds those of its release and checks them equal.
 The rest is built by the Makefile from a clean checkout, and the release
 record gives the SHA-256 of each.
 

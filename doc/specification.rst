@@ -1111,6 +1111,72 @@ kit's only scan flop, with an inverting output and no reset.
 
 The integration note says how a metal-only change uses them.
 
+Command-queue guard
+-------------------
+
+Release 1.3 adds the guard that the interface note describes (section
+Command queue guard) to release 1.2 as a metal-only change. Its RTL is a patch of release
+1.2's (``eco/guard_rtl.patch``):
+
+- ``sequencer`` takes the queue as full when the write pointer equals the
+  read pointer with its top bit inverted. A build or swap is dropped when
+  the queue is full and none leaves in the cycle (``drop_command``). A drop
+  holds the pointer step and the swap-bit write, because at full the tail
+  slot is the head's. The drop sets ``overflow_q``, which a clear and the
+  core reset clear, and also sets ``build_done_q`` or ``swap_done_q`` as a
+  completion would.
+- ``ring_bridge`` sends ``command_overflow`` to the ring side as one more
+  bit of the status handshake's word (14 bits), and puts it in status bit 8.
+- ``ring_node`` answers a status read with the 9-bit status word.
+
+The change runs on release 1.2's routed database (``flow/eco_1_3.tcl``) and
+uses 25 spares, which ``eco/spare_map_1_3.txt`` lists signal by signal. We
+read the nets that it needs from release 1.2's netlist: the four bit
+compares of the queue pointers (their AND is ``queue_empty``), the decoded
+build and swap commands, ``pop_command || rst``, ``!clear && !rst``, the
+next states of the two completion flops, the handshake's two clock-gate
+enables and the reply select of the status bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Spares used
+     - Function
+   * - ``sequencer``
+     - 1 flip-flop, 11 gates
+     - full detect, drop window, accepted push, the two completions and the
+       sticky bit
+   * - ``bridge``
+     - 2 flip-flops, 8 gates
+     - the held bit on ``clk`` and its copy on ``ring_clk``, each with a
+       hold-or-load multiplexer on its clock gate's enable
+   * - ``lane2``, ``lane3``
+     - 1 gate each
+     - repeaters (OR2x2 with the second input on its tie)
+   * - ``output``
+     - 1 gate
+     - reply bit 8 (AO21 of the reply select and the bit, ORed with the
+       release 1.2 next state)
+
+Six pins of release 1.2 cells move: the three loads of ``push_command``
+that step the write pointer and write the swap bits, the data inputs of
+``build_done_q`` and ``swap_done_q``, and the data input of
+``ring_out_data[8]``. The bridge's received-command count keeps the
+undropped ``push_command``, so a dropped command is counted in and then
+out. A spare flip-flop has no reset and no clock gate, so each new register
+takes its reset and its enable through gates, which equivalence takes as
+the same next state.
+
+The ring side's copy of the bit sits in the bridge cluster in the north-west
+(about 30, 166 um), and the register of ``ring_out_data[8]`` by the east
+edge (124.5, 9.2 um). An x1 spare output reaches the library's 320 ps slew
+limit at SS after about 125 um of wire, so the bit runs through OR2x2
+repeaters in the lane 2 and lane 3 clusters to the multiplexer in the output
+cluster. The longest piece is the copy's own output, 93.5 um with its scan
+chain load, with 202 ps of slew at SS. The other pieces are 77.7, 52.2 and
+67.5 um long.
+
 Timing budgets
 --------------
 
