@@ -430,7 +430,7 @@ A metal-only change uses them as follows:
 - The change is a script on the routed database, and its own sign-off holds
   the base layers frozen.
 
-Release 1.3 used 25 spares for the guard (``eco/spare_map_1_3.txt``), and
+Release 1.3 used 26 spares for the guard (``eco/spare_map_1_3.txt``), and
 these are left:
 
 .. list-table::
@@ -449,9 +449,9 @@ these are left:
      - 4 each
      - 15 each
    * - ``sequencer``
-     - 1 flip-flop, 11 gates
+     - 1 flip-flop, 12 gates
      - 4
-     - 9
+     - 8
    * - ``bridge``
      - 2 flip-flops (one on each clock), 8 gates
      - 4 on ``clk``, 4 on ``ring_clk``
@@ -461,9 +461,9 @@ these are left:
      - 5
      - 19
    * - total
-     - 3 flip-flops, 22 gates
+     - 3 flip-flops, 23 gates
      - 33
-     - 106
+     - 105
 
 What a used spare gives up:
 
@@ -479,7 +479,7 @@ The spare-cell check lists every spare, its tie, its inputs, its clock, scan
 enable and chain, and its place, and fails on a spare that has moved, lost
 its tie, been used, or lies more than 25 um from its unit (run r14: the
 largest distance from a cluster to its unit's register centroid is 2.5 um).
-For release 1.3 it holds the 25 used spares to the spare map instead, pin
+For release 1.3 it holds the 26 used spares to the spare map instead, pin
 by pin.
 
 Hand-off views

@@ -1130,7 +1130,7 @@ Command queue guard) to release 1.2 as a metal-only change. Its RTL is a patch o
 - ``ring_node`` answers a status read with the 9-bit status word.
 
 The change runs on release 1.2's routed database (``flow/eco_1_3.tcl``) and
-uses 25 spares, which ``eco/spare_map_1_3.txt`` lists signal by signal. We
+uses 26 spares, which ``eco/spare_map_1_3.txt`` lists signal by signal. We
 read the nets that it needs from release 1.2's netlist: the four bit
 compares of the queue pointers (their AND is ``queue_empty``), the decoded
 build and swap commands, ``pop_command || rst``, ``!clear && !rst``, the
@@ -1144,7 +1144,7 @@ enables and the reply select of the status bits.
      - Spares used
      - Function
    * - ``sequencer``
-     - 1 flip-flop, 11 gates
+     - 1 flip-flop, 12 gates
      - full detect, drop window, accepted push, the two completions and the
        sticky bit
    * - ``bridge``
@@ -1159,8 +1159,10 @@ enables and the reply select of the status bits.
      - reply bit 8 (AO21 of the reply select and the bit, ORed with the
        release 1.2 next state)
 
-Six pins of release 1.2 cells move: the three loads of ``push_command``
-that step the write pointer and write the swap bits, the data inputs of
+Seven pins of release 1.2 cells move: the three loads of ``push_command``
+that step the write pointer and write the swap bits, the swap decode that
+sets ``queue_swap_q[7]`` (synthesis set that slot from the decoded swap
+itself, without ``push_command``), the data inputs of
 ``build_done_q`` and ``swap_done_q``, and the data input of
 ``ring_out_data[8]``. The bridge's received-command count keeps the
 undropped ``push_command``, so a dropped command is counted in and then

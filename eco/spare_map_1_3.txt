@@ -42,6 +42,7 @@ spare spare_sequencer_12 sequencer OR2x2   !queue_full             A=eco_queue_l
 spare spare_sequencer_7  sequencer NOR2x1  queue_full&&!pop&&!rst  A=eco_queue_not_full B=_024274_ Y=eco_drop_window
 spare spare_sequencer_10 sequencer INVx1   !drop_window            A=eco_drop_window Y=eco_drop_window_n
 spare spare_sequencer_11 sequencer AND2x2  accept_command          A=_023438_ B=eco_drop_window_n Y=eco_accept_command
+spare spare_sequencer_16 sequencer OA21x2  accept_command&&swap    A1=eco_drop_window_n A2=eco_drop_window_n B=_023437_ Y=eco_accept_swap
 spare spare_sequencer_13 sequencer AO21x1  build_done_q_next       A1=_023436_ A2=eco_drop_window B=_024297_ Y=eco_build_done_next
 spare spare_sequencer_24 sequencer AO21x1  swap_done_q_next        A1=_023437_ A2=eco_drop_window B=_024290_ Y=eco_swap_done_next
 spare spare_sequencer_14 sequencer AO22x1  overflow_q_next         A1=spare_sequencer_0/QN A2=_034169_ B1=_023438_ B2=eco_drop_window Y=eco_overflow_next
@@ -72,6 +73,7 @@ spare spare_output_13 output AO21x1 ring_out_data[8]_next       A1=net3500 A2=ec
 move _089571_                                   A   _023438_  eco_accept_command         queue_write_q step
 move _089576_                                   B   _023438_  eco_accept_command         queue_swap_q write, slots with queue_write_q[2] = 1
 move _089605_                                   B   _023438_  eco_accept_command         queue_swap_q write, slots with queue_write_q[2] = 0
+move _089626_                                   A1  _023437_  eco_accept_swap            queue_swap_q[7] set by a swap
 move u_sequencer.build_done_q$_DFF_P_           D   _024297_  eco_build_done_next        build_done_q
 move u_sequencer.swap_done_q$_DFF_P_            D   _024290_  eco_swap_done_next         swap_done_q
 move u_ring_node.ring_out_data[8]$_SDFF_PP0_    D   _011056_  eco_ring_out_data8_next    ring_out_data[8]
