@@ -176,8 +176,8 @@ COMMITTED_VIEWS := trellis_optimizer.lef trellis_optimizer.pins \
 
 .PHONY: handoff-commit
 handoff-commit: $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
-	mkdir -p handoff/$(OUTLINE)
-	cp $^ handoff/$(OUTLINE)/
+	mkdir -p handoff/$(RELEASE)
+	cp $^ handoff/$(RELEASE)/
 
 $(HANDOFF_DIR)/trellis_optimizer_%.spef: flow/views.tcl $(LAYOUT_DIR)/final.odb
 	@mkdir -p $(@D)
