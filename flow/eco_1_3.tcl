@@ -227,6 +227,18 @@ foreach name [lsort [dict keys $changed_nets]] {
     report_slews [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
 }
+# Worst setup at SS and hold at FF through each used spare's output
+foreach name $used_spares {
+  foreach iterm [[find_instance $name] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set pin [get_pins $name/[[$iterm getMTerm] getName]]
+      puts "ECO paths through $name"
+      report_checks -through $pin -path_delay max -corner ss -format end
+      report_checks -through $pin -path_delay min -corner ff -format end
+    }
+  }
+}
+
 report_check_types -max_delay -corner ss
 report_check_types -min_delay -corner ss
 report_check_types -max_delay -corner ff
