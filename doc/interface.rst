@@ -404,7 +404,10 @@ which the bridge hands it over. It is dropped when eight builds and swaps
 wait in that cycle and none leaves the queue in the same cycle. A build
 leaves the queue in the cycle in which it finishes, and a swap in the cycle
 in which it takes effect. A command that arrives in the cycle in which one
-leaves is accepted, and eight wait after that cycle. A dropped command
+leaves is accepted, and eight wait after that cycle. An accepted command
+joins the queue at the edge that ends its arrival cycle and can act from
+the next cycle, so a swap that arrives with nothing waiting and no group
+open takes effect one cycle after its arrival. A dropped command
 changes neither the tables, the halves nor the queue, and the commands
 after it are taken as usual.
 
