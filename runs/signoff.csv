@@ -50,3 +50,20 @@ trellis_optimizer-1_2,setup_slack_ns,0.037307
 trellis_optimizer-1_2,synth_cells,58816
 trellis_optimizer-1_2,timed_endpoints,37652
 trellis_optimizer-1_2,wire_length_um,348822
+trellis_optimizer-1_3,bench_group_latency_cycles,49
+trellis_optimizer-1_3,bench_lane_block_cycles,18
+trellis_optimizer-1_3,bench_stream_end_ns,10657
+trellis_optimizer-1_3,bench_stream_start_ns,5799
+trellis_optimizer-1_3,cell_area_um2,9111.3
+trellis_optimizer-1_3,core_area_um2,24499.1
+trellis_optimizer-1_3,die_area_um2,25194.2
+trellis_optimizer-1_3,excepted_endpoints,21920
+trellis_optimizer-1_3,exceptions,12
+trellis_optimizer-1_3,hold_slack_ns,0.015832
+trellis_optimizer-1_3,max_delays_ns,11.666
+trellis_optimizer-1_3,period_ns,1.111
+trellis_optimizer-1_3,power_mw,34.8765
+trellis_optimizer-1_3,setup_slack_ns,0.037252
+trellis_optimizer-1_3,synth_cells,58234
+trellis_optimizer-1_3,timed_endpoints,37658
+trellis_optimizer-1_3,wire_length_um,350287
