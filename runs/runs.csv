@@ -16,3 +16,4 @@ r14_outline_1_2,2026-12-25,d7325d9,sign-off,0.037,0.000,0.016,0,0,13882,66807,1.
 r15_release_1_2,2026-12-25,2e142eb,release sign-off,0.037,0.000,0.016,0,0,13882,66807,release 1.2; clean checkout with the lock in place and the release bars; sign-off with goals on die area width and height, record and rebuilt passed; every own check passed; same views as r14; first attempt stopped by the out-of-memory killer with three runs side by side
 r16_outline_1_1,2026-12-25,2e142eb,sign-off,0.036,0.000,0.015,0,0,13816,66246,1.1 outline rebuilt from release 1.2's commit; sign-off passed with its die area and views; every view equal to r12's; floorplan check fails on the aspect as G4 states
 r17_outline_1_0,2026-12-25,2e142eb,sign-off,0.039,0.000,0.013,0,0,13835,66388,1.0 outline rebuilt from release 1.2's commit beside r15; sign-off passed with its die area and views; every view equal to r10's; grid check and one-pattern trial route fail as G1 states
+r18_eco_1_3,2026-12-25,6f0f96e,sign-off,0.037,0.000,0.016,0,0,13882,66807,release 1.3 metal-only change of release 1.2 on 26 spares; 69 nets rerouted; frozen and goals passed with no cell added removed moved or resized; every own check passed; first map failed equivalence on queue_swap_q[7] and was fixed
