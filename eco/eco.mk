@@ -50,3 +50,7 @@ $(ECO_DESIGN): $(ECO_DIR)/applied eco/eco.mk
 
 .PHONY: eco-copy
 eco-copy: $(ECO_DESIGN)
+
+# The patched RTL's synthesis is the change's reference netlist, which the
+# layout does not use but sign-off compares the changed netlist with
+signoff: $(BUILD)/synth/$(TOP).v
