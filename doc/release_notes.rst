@@ -1,6 +1,129 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of ``trellis_optimizer`` is commit ``0297a61``. It is release
+1.2 with the command-queue guard added as a metal-only change on the spare
+cells that release 1.2 carries. It was signed off by run r19: ``make
+RELEASE=1_3 signoff`` with ``signoff run --release``, from a clean checkout
+with the lock in place and empty build folders, which rebuilt release 1.2's
+database, held it to r15's SHA-256 and then ran the change. The run gave
+SIGNOFF PASS with the release bars, the lock, frozen, goals, record and
+rebuilt checks passing, every own check passed, and each own check failed
+its broken input in the self-tests. Every view that it built equals the
+development run r18's. Beside it, run r20 signed off release 1.2 from the
+same commit with every view equal to r15's, and run r21 rebuilt releases
+1.1 and 1.0 to the views of r12 and r10 (the run records of r18 to r21).
+
+What changed against 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A build or swap that reaches the sequencer while eight wait, in a cycle
+  in which none leaves the queue, is dropped. The drop sets the sticky
+  status bit 8, ``command_overflow``, and is reported to the ring side as a
+  completion of its kind, so the pending bits still clear. A clear command
+  and the core reset clear the bit, and it reaches the ring through the
+  status handshake like bits 2 to 6 (the interface note, section Command
+  queue guard). Results, rate, latency, ports and pins are release 1.2's.
+- Release 1.2's RTL, testbench, runs list, test cases and design
+  description are frozen. The RTL change (``eco/guard_rtl.patch``) and the
+  guard's tests (``eco/guard_tb.patch``) are patches that make applies to a
+  copy in build/1_3, and a patch that needs fuzz or an offset stops the
+  build.
+- The change is a script on release 1.2's routed database
+  (``flow/eco_1_3.tcl``). It uses 26 spares (3 flip-flops and 23 gates),
+  moves seven pins of release 1.2 cells and routes the 69 changed nets.
+  ``eco/spare_map_1_3.txt`` maps every signal to its spare. The bit's way to
+  the east edge runs through repeaters in the lane 2 and lane 3 clusters
+  (J1).
+- Masks that change: M1 to M6 and V1 to V5. Every cell and its place, the
+  fill, the clock tree, the pins and M7 to M9 with V6 to V8 are release
+  1.2's (frozen check, goals of no cell added, removed, moved or resized).
+- The change's stage first holds the rebuilt release 1.2 netlist, DEF and
+  GDS to r15's SHA-256 (J2). The spare check holds the used spares to the
+  map (J3). The new handshake pair is a qualified crossing (J4).
+
+Views handed off
+~~~~~~~~~~~~~~~~
+
+The views in handoff/1_3 are those to integrate, and the rebuilt check of
+r19 found each equal to the one that the run built. The LEF abstract and
+the pin-order file equal release 1.2's, and the Liberty figures differ from
+release 1.2's by under 0.2 ps. ``make RELEASE=1_3 handoff`` builds the
+rest, and the run record gives the SHA-256 of every built view.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured in r19
+   * - frozen base layers
+     - no cell added, removed, moved or resized
+     - 0, 0, 0, 0; 69 nets rerouted; M7 to M9 and V6 to V8 unchanged
+   * - core clock, setup at SS
+     - 900 MHz
+     - +37.3 ps
+   * - hold, SS / TT / FF
+     - 8 ps uncertainty
+     - +41.2 / +28.9 / +15.8 ps
+   * - slew of the changed nets at SS
+     - 320 ps
+     - at most 202.3 ps (the copy's output to lane 2)
+   * - clock insertion and skew at SS
+     - 350 ps, 80 ps
+     - clk 249.9 and 23.0 ps, ring_clk 210.5 and 8.5 ps
+   * - SLVT share
+     - 35%
+     - 15.4%
+   * - die
+     - 25,193.5 to 25,194.5 um2, 129.600 wide, 194.400 tall
+     - 25,194 um2, 129.600 x 194.400 um
+   * - static IR drop
+     - 3% a rail
+     - 1.05% VDD, 0.73% VSS
+   * - spare cells left
+     -
+     - 33 flops, 105 gates
+   * - lane rate, group latency
+     - 18 cycles, 53 cycles
+     - 18, 49 cycles
+   * - coverage of the patched RTL
+     - 90% lines and branches
+     - 100%, 99.6%
+   * - mutants of the patched RTL
+     - 85% of 30, 70% of 20
+     - 93.3%, 85%
+   * - Liberty views against the block, SS / TT / FF
+     - 10 ps
+     - 5.6 / 4.9 / 5.8 ps
+   * - power, workload at SS
+     -
+     - 34.9 mW
+
+Open or weak
+~~~~~~~~~~~~
+
+- G3: the scan chains are stitched on a trial placement and not reordered
+  on the final one. It is left for the release after.
+- The guard's tests time a ninth command against a swap that leaves the
+  queue, not against a build that finishes, whose cycle shows at no port.
+  Their arrival calibration rests on the interface note's statement that an
+  idle swap takes effect one cycle after it arrives.
+- Five mutants survive sign-off's default draw, release 1.2's five. A
+  draw with another seed (6) misses the bar over all modules with 25 of 30,
+  and nine survivors outside the guard's code, the same with release 1.2's
+  bench (tb/README.rst).
+- The worst drop is still at the group buffer, and the macros' paths rest
+  on typical-only views, as in release 1.2. The DRC deck checks a draw of
+  windows, and the kit has no antenna rules.
+- The change leaves the sequencer cluster with 4 flip-flops and 8 gates.
+
 Release 1.2
 -----------
 

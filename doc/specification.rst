@@ -1107,7 +1107,8 @@ kit's only scan flop, with an inverting output and no reset.
   fixed but not ``dont_touch``, because the clock tree must reach their clock
   pins.
 - The flow lists every spare, its tie and its place, and the spare-cell check
-  holds the routed layout to that list.
+  holds the routed layout to that list. In release 1.3 it holds the spares
+  that the change uses to the spare map instead, pin by pin.
 
 The integration note says how a metal-only change uses them.
 

@@ -17,3 +17,6 @@ r15_release_1_2,2026-12-25,2e142eb,release sign-off,0.037,0.000,0.016,0,0,13882,
 r16_outline_1_1,2026-12-25,2e142eb,sign-off,0.036,0.000,0.015,0,0,13816,66246,1.1 outline rebuilt from release 1.2's commit; sign-off passed with its die area and views; every view equal to r12's; floorplan check fails on the aspect as G4 states
 r17_outline_1_0,2026-12-25,2e142eb,sign-off,0.039,0.000,0.013,0,0,13835,66388,1.0 outline rebuilt from release 1.2's commit beside r15; sign-off passed with its die area and views; every view equal to r10's; grid check and one-pattern trial route fail as G1 states
 r18_eco_1_3,2026-12-25,6f0f96e,sign-off,0.037,0.000,0.016,0,0,13882,66807,release 1.3 metal-only change of release 1.2 on 26 spares; 69 nets rerouted; frozen and goals passed with no cell added removed moved or resized; every own check passed; first map failed equivalence on queue_swap_q[7] and was fixed
+r19_release_1_3,2026-12-26,0297a61,release sign-off,0.037,0.000,0.016,0,0,13882,66807,release 1.3; clean checkout with the lock in place and the release bars; release 1.2 rebuilt and held to r15's SHA-256; frozen goals record and rebuilt passed; every own check and self-test passed; same views as r18; first attempt at 9225741 stopped on the missing reference synthesis
+r20_release_1_2_at_1_3,2026-12-26,0297a61,release sign-off,0.037,0.000,0.016,0,0,13882,66807,release 1.2 rebuilt from release 1.3's commit beside r19; sign-off with the release bars passed; every own check and self-test passed; every view equal to r15's
+r21_releases_1_1_1_0_at_1_3,2026-12-26,0297a61,hand-off views,,,,,,,,releases 1.1 and 1.0 rebuilt to their views from release 1.3's commit; all 20 views of each equal to r12's and r10's; sign-off not run
