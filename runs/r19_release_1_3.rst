@@ -11,9 +11,9 @@ views. It then ran the whole sign-off with the release bars and every own
 check, and exited 0 after 47 min 24 s. Run r20 signed off release 1.2 from
 the same commit beside it, two whole runs at a time.
 
-A first attempt from commit ``9225741`` stopped with an error in the size
-check, because nothing in a clean build made the patched RTL's synthesis,
-which the change's layout does not need:
+A first attempt from commit ``9225741`` gave an error in the size check,
+because nothing in a clean build made the patched RTL's synthesis, which
+the change's layout does not need, and was stopped:
 
 .. code-block:: text
 

@@ -56,6 +56,23 @@ include, and the release 1.3 rules do not reach this build.
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS trellis_optimizer-1_2: 30 passed; not applicable: frozen, antenna, levels, faults
 
+Worst paths by mode, from report.json, each equal to r15's:
+
+.. code-block:: text
+
+   setup/func/SS: 0.037307 ns, gen_lane[3].u_lane.u_distortion_high.square_high[22]$_DFF_P_/QN to gen_lane[3].u_lane.u_distortion_high.distortion[23]$_DFF_P_/D
+   hold/func/SS: 0.041242 ns, gen_lane[0].u_lane.u_quantizer.error[0]$_DFF_P_/QN to gen_lane[0].u_lane.u_quantizer.step_4[8]$_DFF_P_/SI
+   setup/func/TT: 0.26785 ns, u_ring_bridge.u_fifo.read_gray_q[0]$_DFFE_PP_/QN to u_ring_bridge.u_fifo.u_read_pointer_sync.meta_q[0]$_DFF_P_/D
+   hold/func/TT: 0.028449 ns, spare_lane2_0/QN to gen_lane[2].u_lane.u_rate.level_cost_low_7[7]$_DFF_P_/SI
+   setup/func/FF: 0.29899 ns, u_ring_bridge.u_fifo.read_gray_q[0]$_DFFE_PP_/QN to u_ring_bridge.u_fifo.u_read_pointer_sync.meta_q[0]$_DFF_P_/D
+   hold/func/FF: 0.015795 ns, u_rate_builder.plane_q[0]$_DFFE_PP_/QN to u_probability_store.u_ram.u_macro/addr_in[6]
+   setup/shift/SS: 0.77905 ns, u_ring_bridge.u_fifo.gen_entry[4].data_q[9]$_DFF_P_/QN to u_ring_bridge.u_fifo.read_data[9]$_DFF_P_/D
+   hold/shift/SS: 0.041242 ns, gen_lane[0].u_lane.u_quantizer.error[0]$_DFF_P_/QN to gen_lane[0].u_lane.u_quantizer.step_4[8]$_DFF_P_/SI
+   setup/shift/TT: 0.89502 ns, u_ring_bridge.u_fifo.gen_entry[4].data_q[9]$_DFF_P_/QN to u_ring_bridge.u_fifo.read_data[9]$_DFF_P_/D
+   hold/shift/TT: 0.028449 ns, spare_lane2_0/QN to gen_lane[2].u_lane.u_rate.level_cost_low_7[7]$_DFF_P_/SI
+   setup/shift/FF: 0.95643 ns, u_ring_bridge.u_fifo.gen_entry[4].data_q[9]$_DFF_P_/QN to u_ring_bridge.u_fifo.read_data[9]$_DFF_P_/D
+   hold/shift/FF: 0.015795 ns, u_rate_builder.plane_q[0]$_DFFE_PP_/QN to u_probability_store.u_ram.u_macro/addr_in[6]
+
 Every view that the run built has the SHA-256 that run r15 recorded for
 release 1.2 (``sha256sum --check`` on its list, 20 of 20 OK), so every
 figure of r14 and r15 holds for release 1.2 at this commit, and the
