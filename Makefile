@@ -10,24 +10,33 @@ ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
 $(error OUTLINE must be one of: $(OUTLINES))
 endif
 
-# METAL-ONLY RELEASES
-# Release 1.3 changes only the metal of release 1.2's routed database. It
-# builds in build/1_3 with RELEASE=1_3, from that database and from a copy
+# PATCHED RELEASES
+# Release 1.3 changes only the metal of release 1.2's routed database, and
+# release 1.4 is a new layout of release 1.3's function with the macros'
+# clocks gated. Both build on the 1.2 outline in build/RELEASE, from a copy
 # of the RTL and testbench to which the patches of eco/ are applied.
 ECO_RELEASES := 1_3
+LAYOUT_RELEASES := 1_4
 RELEASE ?= $(OUTLINE)
-ifneq ($(filter $(RELEASE),$(ECO_RELEASES)),)
+ifneq ($(filter $(RELEASE),$(ECO_RELEASES) $(LAYOUT_RELEASES)),)
 ifneq ($(OUTLINE),1_2)
-$(error RELEASE=$(RELEASE) is a change of the 1_2 outline)
+$(error RELEASE=$(RELEASE) is built on the 1_2 outline)
 endif
+PATCH_RELEASE := $(RELEASE)
+ifneq ($(filter $(RELEASE),$(ECO_RELEASES)),)
 ECO_RELEASE := $(RELEASE)
+else
+STAGE_RELEASE := $(RELEASE)
+endif
 else ifneq ($(RELEASE),$(OUTLINE))
-$(error RELEASE must be the outline's or one of: $(ECO_RELEASES))
+$(error RELEASE must be the outline's or one of: $(ECO_RELEASES) $(LAYOUT_RELEASES))
 endif
 
 BUILD := build/$(RELEASE)
 ifdef ECO_RELEASE
 SIGNOFF_CONFIG := signoff/eco_$(ECO_RELEASE)/$(TOP).toml
+else ifdef STAGE_RELEASE
+SIGNOFF_CONFIG := signoff/release_$(STAGE_RELEASE)/$(TOP).toml
 else
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 endif
@@ -57,9 +66,14 @@ LAYOUT_NETLIST := $(BUILD)/synth/$(TOP).v
 LAYOUT_OUTLINE := flow/outline_$(OUTLINE).tcl
 HANDOFF_DIR := $(BUILD)/handoff
 
-ifdef ECO_RELEASE
+ifdef PATCH_RELEASE
 include eco/eco.mk
+endif
+ifdef ECO_RELEASE
 include flow/eco.mk
+endif
+ifdef STAGE_RELEASE
+include flow/release_$(STAGE_RELEASE).mk
 endif
 include tools/tools.mk
 -include flow/flow.mk

@@ -5,11 +5,19 @@
 # patch that needs fuzz or an offset stops the build.
 ECO_DIR := $(BUILD)/eco
 ECO_PATCHES := eco/guard_rtl.patch eco/guard_tb.patch
+ifeq ($(PATCH_RELEASE),1_4)
+ECO_PATCHES += eco/gate_rtl.patch
+endif
 ECO_SOURCES := design.json $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/runs.txt tests/cases/*))
 ECO_DESIGN := $(ECO_DIR)/design.json
+ifdef ECO_RELEASE
 SPARE_MAP := eco/spare_map_$(ECO_RELEASE).txt
+endif
 
-RTL_FILES := $(addprefix $(ECO_DIR)/,$(RTL_FILES))
+# Files that a patch creates go ahead of the top module's, which stays last
+ECO_NEW_FILES := $(shell awk '/^--- \/dev\/null/ {created = 1; next} created && /^\+\+\+ b\// {print substr($$2, 3)} {created = 0}' $(ECO_PATCHES))
+ECO_NEW_RTL := $(filter rtl/%.sv,$(ECO_NEW_FILES))
+RTL_FILES := $(addprefix $(ECO_DIR)/,$(filter-out rtl/$(TOP).sv,$(RTL_FILES)) $(ECO_NEW_RTL) rtl/$(TOP).sv)
 BENCH_FILES := $(addprefix $(ECO_DIR)/,$(BENCH_FILES))
 SIM_RUNS := $(ECO_DIR)/tb/runs.txt
 XPROP_BENCH := $(ECO_DIR)/tb/xprop_tb.sv
@@ -41,12 +49,13 @@ $(ECO_DESIGN): $(ECO_DIR)/applied eco/eco.mk
 	python3 -c 'import json, sys; \
 		prefix = sys.argv[1]; \
 		design = json.load(open("design.json")); \
-		design["files"] = [prefix + "/" + name for name in design["files"]]; \
+		top = design["files"][-1]; \
+		design["files"] = [prefix + "/" + name for name in design["files"][:-1] + sys.argv[3].split() + [top]]; \
 		design["bench"]["files"] = [prefix + "/" + name for name in design["bench"]["files"]]; \
 		design["bench"]["data"] += [prefix + "/" + name for name in design["bench"]["data"]]; \
 		runs = [line.strip() for line in open(prefix + "/tb/runs.txt")]; \
 		design["bench"]["plusargs"] = [line for line in runs if line and not line.startswith("#")]; \
-		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_DIR) $@
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_DIR) $@ "$(ECO_NEW_RTL)"
 
 .PHONY: eco-copy
 eco-copy: $(ECO_DESIGN)
