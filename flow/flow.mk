@@ -23,15 +23,21 @@ pdn: $(LAYOUT_DIR)/pdn.odb
 scan: $(LAYOUT_DIR)/scan.odb
 place: $(LAYOUT_DIR)/place.odb
 
+ifndef STAGE_RELEASE
 $(LAYOUT_DIR)/floorplan.odb: flow/floorplan.tcl $(LAYOUT_NETLIST) $(LAYOUT_COMMON) $(wildcard $(LAYOUT_OUTLINE))
 	mkdir -p $(LAYOUT_DIR)
 	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/floorplan.tcl > $(LAYOUT_DIR)/floorplan.log 2>&1 || { tail -20 $(LAYOUT_DIR)/floorplan.log; exit 1; }
+endif
 
 $(LAYOUT_DIR)/pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_COMMON) $(LAYOUT_OUTLINE)
 	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/pdn.tcl > $(LAYOUT_DIR)/pdn.log 2>&1 || { tail -20 $(LAYOUT_DIR)/pdn.log; exit 1; }
 
+# A release with stages of its own gives its scan stage and those from the
+# clock tree on
+ifndef STAGE_RELEASE
 $(LAYOUT_DIR)/scan.odb: flow/scan.tcl flow/spares.tcl $(LAYOUT_DIR)/pdn.odb $(LAYOUT_COMMON) $(LAYOUT_OUTLINE)
 	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/scan.tcl > $(LAYOUT_DIR)/scan.log 2>&1 || { tail -20 $(LAYOUT_DIR)/scan.log; exit 1; }
+endif
 
 $(LAYOUT_DIR)/place.odb: flow/place.tcl $(LAYOUT_DIR)/scan.odb $(LAYOUT_COMMON)
 	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/place.tcl > $(LAYOUT_DIR)/place.log 2>&1 || { tail -20 $(LAYOUT_DIR)/place.log; exit 1; }
@@ -93,6 +99,8 @@ ifndef ECO_RELEASE
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
 
+ifndef STAGE_RELEASE
+
 $(LAYOUT_DIR)/cts.odb: flow/cts.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_COMMON) $(LAYOUT_HOOKS)
 	$(LAYOUT_ENV) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) -exit -no_init flow/cts.tcl > $(LAYOUT_DIR)/cts.log 2>&1 || { tail -20 $(LAYOUT_DIR)/cts.log; exit 1; }
 
@@ -102,6 +110,7 @@ $(LAYOUT_DIR)/route.odb: flow/route.tcl $(LAYOUT_DIR)/cts.odb $(LAYOUT_COMMON)
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: \
 		flow/finish.tcl $(LAYOUT_DIR)/route.odb $(LAYOUT_COMMON)
 	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1 || { tail -20 $(LAYOUT_DIR)/finish.log; exit 1; }
+endif
 endif
 
 # The abstract opens M7 apart from the supply landings and the pin layers
