@@ -82,6 +82,9 @@ include scripts/abstract.mk
 include scripts/array.mk
 include scripts/grid.mk
 include scripts/spares.mk
+ifdef STAGE_RELEASE
+include scripts/recovery.mk
+endif
 
 # The floorplan and track grid checks run on every outline. Release 1.1's
 # fails the first, on its aspect, and release 1.0's the second, as the
@@ -92,6 +95,9 @@ CHECKS += check-spares
 endif
 ifdef ECO_RELEASE
 CHECKS += check-start
+endif
+ifdef STAGE_RELEASE
+CHECKS += check-recovery
 endif
 
 .PHONY: model cases sim lint synth equiv equiv-place signoff-early signoff ci ci-bench clean FORCE
@@ -220,6 +226,7 @@ ci:
 	$(MAKE) -C model all check
 	$(MAKE) --no-print-directory ci-bench
 	$(MAKE) --no-print-directory RELEASE=1_3 lint ci-bench
+	$(MAKE) --no-print-directory RELEASE=1_4 lint ci-bench
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equiv-place
