@@ -60,7 +60,7 @@ FLOORPLAN_SCAN_DEF ?= $(LAYOUT_DIR)/scan.def
 FLOORPLAN_PLACED_DEF ?= $(LAYOUT_DIR)/place.def
 
 check-floorplan: $(LAYOUT_DIR)/place.odb $(FLOORPLAN_SCAN_DEF) $(FLOORPLAN_PLACED_DEF)
-	CHECK_STAGE=floorplan CHECK_DEF=$(FLOORPLAN_SCAN_DEF) $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/check_floorplan.log 2>&1 \
+	CHECK_STAGE=floorplan CHECK_DEF=$(FLOORPLAN_SCAN_DEF) $(FLOORPLAN_SCAN_ENV) $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/check_floorplan.log 2>&1 \
 		|| { grep "^FAIL" $(LAYOUT_DIR)/check_floorplan.log; tail -3 $(LAYOUT_DIR)/check_floorplan.log; exit 1; }
 	CHECK_STAGE=place CHECK_DEF=$(FLOORPLAN_PLACED_DEF) $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/check_placement.log 2>&1 \
 		|| { grep "^FAIL" $(LAYOUT_DIR)/check_placement.log; tail -3 $(LAYOUT_DIR)/check_placement.log; exit 1; }

@@ -9,6 +9,7 @@ STAGE_DIR := flow/release_$(STAGE_RELEASE)
 STAGE_COMMON := $(LAYOUT_COMMON) $(STAGE_DIR)/settings.tcl
 VT_SCRIPT ?= $(STAGE_DIR)/vt.tcl
 FLOORPLAN_PLACED_DEF := $(LAYOUT_DIR)/final.def
+FLOORPLAN_SCAN_ENV := CHECK_CHAINS=0
 
 .PHONY: stitch vt
 

@@ -339,7 +339,7 @@ proc source_of {iterm} {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
       return [list pin $driver]
@@ -411,7 +411,7 @@ proc next_links {net chain} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend frontier $output
@@ -422,52 +422,58 @@ proc next_links {net chain} {
   return $found
 }
 
-set chained [dict create]
-set chain_count 0
-for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set flops {}
-  set ended 0
-  set branched 0
-  while {$net ne "NULL" && [llength $flops] < 100000} {
-    set links [next_links $net $chain]
-    if {[llength $links] != 1} {
-      set branched [expr {[llength $links] > 1}]
-      break
+# A release that stitches its chains after placement has none in its scan
+# stage DEF, and CHECK_CHAINS=0 leaves them to the check of the placed one
+if {![info exists ::env(CHECK_CHAINS)] || $::env(CHECK_CHAINS)} {
+  set chained [dict create]
+  set chain_count 0
+  for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    set ended 0
+    set branched 0
+    while {$net ne "NULL" && [llength $flops] < 100000} {
+      set links [next_links $net $chain]
+      if {[llength $links] != 1} {
+        set branched [expr {[llength $links] > 1}]
+        break
+      }
+      lassign [lindex $links 0] kind object
+      if {$kind eq "end"} {
+        set ended 1
+        break
+      }
+      lappend flops $object
+      set net [[$object findITerm QN] getNet]
     }
-    lassign [lindex $links 0] kind object
-    if {$kind eq "end"} {
-      set ended 1
-      break
+    if {[llength $flops] == 0} {
+      continue
     }
-    lappend flops $object
-    set net [[$object findITerm QN] getNet]
+    incr chain_count
+    set domains [lsort -unique [lmap flop $flops {domain $flop}]]
+    check [expr {$ended && !$branched}] "chain $chain runs unbranched to scan_out\[$chain\] ([llength $flops] flops)"
+    check [expr {[llength $domains] == 1 && $domains eq [expr {$chain < 7 ? "clk" : "ring_clk"}]}] \
+      "chain $chain holds one clock domain ($domains)"
+    check [expr {![first_stage [lindex $flops end]]}] "chain $chain does not end on a synchronizer's first stage"
+    foreach flop $flops {
+      dict incr chained [$flop getName]
+    }
   }
-  if {[llength $flops] == 0} {
-    continue
+  check [expr {$chain_count == 8}] "eight scan chains ($chain_count)"
+  set unchained 0
+  set repeated 0
+  foreach flop $scan_flops {
+    if {![dict exists $chained [$flop getName]]} {
+      incr unchained
+    } elseif {[dict get $chained [$flop getName]] > 1} {
+      incr repeated
+    }
   }
-  incr chain_count
-  set domains [lsort -unique [lmap flop $flops {domain $flop}]]
-  check [expr {$ended && !$branched}] "chain $chain runs unbranched to scan_out\[$chain\] ([llength $flops] flops)"
-  check [expr {[llength $domains] == 1 && $domains eq [expr {$chain < 7 ? "clk" : "ring_clk"}]}] \
-    "chain $chain holds one clock domain ($domains)"
-  check [expr {![first_stage [lindex $flops end]]}] "chain $chain does not end on a synchronizer's first stage"
-  foreach flop $flops {
-    dict incr chained [$flop getName]
-  }
+  check [expr {$unchained == 0 && $repeated == 0}] \
+    "every scan flop is on exactly one chain ([llength $scan_flops] flops, $unchained on none, $repeated on several)"
+} else {
+  puts "INFO scan chains are not checked on this DEF"
 }
-check [expr {$chain_count == 8}] "eight scan chains ($chain_count)"
-set unchained 0
-set repeated 0
-foreach flop $scan_flops {
-  if {![dict exists $chained [$flop getName]]} {
-    incr unchained
-  } elseif {[dict get $chained [$flop getName]] > 1} {
-    incr repeated
-  }
-}
-check [expr {$unchained == 0 && $repeated == 0}] \
-  "every scan flop is on exactly one chain ([llength $scan_flops] flops, $unchained on none, $repeated on several)"
 
 # POWER LAYERS
 # M7 may carry only the landings of the via stacks under the M8 straps.
