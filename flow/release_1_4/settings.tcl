@@ -19,3 +19,10 @@ set_max_transition 280 [current_design]
 # The kit's hold cells give a macro input its 50 ps of hold in fewer and
 # smaller cells than the strings of buffers that repair builds without them
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# THRESHOLD VOLTAGES
+# In ps. A floor never lies above the slack that the routed layout starts
+# with. At a 10 ps floor sign-off read 13.5 ps of setup at SS, and the
+# floor of 20 ps keeps about that much more for the chip's flat timing.
+set vt_setup_margin 20
+set vt_hold_margin 5

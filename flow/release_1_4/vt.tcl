@@ -3,17 +3,7 @@ set clock_tree_built 1
 source [file join [file dirname [file dirname [info script]]] setup.tcl]
 set stage_start [clock milliseconds]
 
-# MARGINS
-# In ps, the time unit of the SDC. A floor never lies above the slack that
-# the routed layout starts with.
-set vt_setup_margin 10
-if {[info exists ::env(VT_SETUP_MARGIN)]} {
-  set vt_setup_margin $::env(VT_SETUP_MARGIN)
-}
-set vt_hold_margin 5
-if {[info exists ::env(VT_HOLD_MARGIN)]} {
-  set vt_hold_margin $::env(VT_HOLD_MARGIN)
-}
+source [file join [file dirname [info script]] settings.tcl]
 
 # PARASITICS
 # The extraction goes to the timer alone and leaves the database as it was
