@@ -26,6 +26,15 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# MACRO CLOCK GATES
+# Each gate drives its macro's clock pin alone, so the tree builder must not
+# buffer the gated net. It still balances the pin behind the gate.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx4_ASAP7_75t_R"} {
+    [[$inst findITerm GCLK] getNet] setDoNotTouch 1
+  }
+}
+
 # CLOCK TREES
 estimate_parasitics -placement
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
