@@ -75,7 +75,32 @@ sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 set arrivals [dict create]
 set early_arrivals [dict create]
-foreach pin [all_registers -clock_pins] {
+
+# The register file's write clock has no check of its own on the clock
+# side, so every macro pin that Liberty calls a clock is added by name
+set sink_pins [all_registers -clock_pins]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  foreach lib_pin [get_lib_pins [$master getName]/*] {
+    if {![get_property $lib_pin is_clock]} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[get_property $lib_pin name]"]
+    if {[llength $pin] != 1} {
+      puts "FAIL no pin [$inst getName]/[get_property $lib_pin name] in the layout"
+      exit 1
+    }
+    lappend macro_clock_pins $pin
+    if {[lsearch -exact [lmap sink $sink_pins {get_full_name $sink}] [get_full_name $pin]] < 0} {
+      lappend sink_pins $pin
+    }
+  }
+}
+foreach pin $sink_pins {
   set vertex [lindex [$pin vertices] 0]
   foreach {delay table} {max arrivals min early_arrivals} {
     set paths [$vertex path_iterator rise $delay]
@@ -95,8 +120,32 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
-# RESULTS
+# MACRO CLOCK PINS
+# Each must be among the sinks with an arrival, and the log says which
+# are behind a clock gate
 set failures 0
+set gated 0
+foreach pin $macro_clock_pins {
+  set name [get_full_name $pin]
+  set reached 0
+  foreach clock {clk ring_clk} {
+    if {[dict exists $arrivals $clock $pin]} {
+      set reached 1
+    }
+  }
+  if {!$reached} {
+    puts "FAIL macro clock pin $name has no clock arrival"
+    incr failures
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    incr gated
+  }
+}
+puts "INFO $corner: [llength $macro_clock_pins] macro clock pins among the sinks, $gated of them behind a clock gate"
+
+# RESULTS
 foreach clock {clk ring_clk} {
   if {![dict exists $arrivals $clock]} {
     puts "FAIL $clock at $corner reaches no sink"

@@ -95,10 +95,15 @@ check-clocks:
 	done; \
 	test $$failed -eq 0
 
-# The placed layout has no clock tree yet
+# The placed layout has no clock tree yet, and a copy of the routed DEF has
+# one rate table macro's clock pin taken off its net
 check-clocks-selftest: $(PLACED_DEF)
 	@mkdir -p $(CLOCKS_DIR)
 	$(call expect_failure,CHECK_CORNER=tt CHECK_DEF=$< CLOCKS_SPEF=$(CLOCKS_DIR)/selftest.spef $(CHECK_CLOCKS),$(CLOCKS_DIR)/selftest.log)
+	sed 's/ ( u_rate_table\.u_ram_low\.u_macro clk )//' $(CLOCKS_DEF) > $(CLOCKS_DIR)/unclocked_macro.def
+	$(call expect_failure,CHECK_CORNER=tt CHECK_DEF=$(CLOCKS_DIR)/unclocked_macro.def CLOCKS_SPEF=$(CLOCKS_DIR)/unclocked_macro.spef $(CHECK_CLOCKS),$(CLOCKS_DIR)/selftest_macro.log)
+	@grep -q "^FAIL macro clock pin u_rate_table.u_ram_low.u_macro/clk has no clock arrival" $(CLOCKS_DIR)/selftest_macro.log \
+		|| { echo "$@: no FAIL line for the unclocked macro clock pin"; exit 1; }
 
 # M7
 M7_DIR := $(CHECKS_DIR)/m7
