@@ -52,10 +52,24 @@ def window_power_mw(path):
     return float(figures["power_mw"]), float(figures.get("workload_ns", float("nan")))
 
 
+# The window run must have read the layout of the whole run
+def same_layout(window_path, whole_path):
+    reports = []
+    for path in (window_path, whole_path):
+        with open(path) as handle:
+            inputs = json.load(handle).get("inputs", {})
+        layouts = {name: digest for name, digest in inputs.items() if name.endswith(("final.def", "final.v"))}
+        if not layouts:
+            raise Unparsed(f"{path}: no layout among the inputs")
+        reports.append(layouts)
+    return reports[0] == reports[1], reports
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("instances", help="instance power table of the whole workload")
     parser.add_argument("window_report", help="report of the streaming-window power run")
+    parser.add_argument("whole_report", help="report of the whole run, whose layout the window run must have read")
     parser.add_argument("--baseline-leakage-mw", type=float, required=True)
     parser.add_argument("--baseline-window-mw", type=float, required=True)
     parser.add_argument("--leakage-share", type=float, default=0.6)
@@ -64,6 +78,7 @@ def main():
     try:
         standard, macros, rows = leakage_mw(args.instances)
         window, window_ns = window_power_mw(args.window_report)
+        matched, layouts = same_layout(args.window_report, args.whole_report)
     except (Unparsed, OSError, json.JSONDecodeError) as error:
         print(f"UNKNOWN {error}")
         return 2
@@ -75,6 +90,9 @@ def main():
     print(f"FIGURE window_power_mw {window:.3f}")
     print(f"FIGURE window_ns {window_ns:g}")
     failed = False
+    if not matched:
+        print(f"FAIL the window run read another layout than the whole run ({layouts[0]} against {layouts[1]})")
+        failed = True
     if standard > limit:
         print(f"FAIL standard-cell leakage {standard:.4f} mW is above {limit:.4f} mW "
               f"({args.leakage_share:.0%} of {args.baseline_leakage_mw:.4f} mW)")
