@@ -67,3 +67,20 @@ trellis_optimizer-1_3,setup_slack_ns,0.037252
 trellis_optimizer-1_3,synth_cells,58234
 trellis_optimizer-1_3,timed_endpoints,37658
 trellis_optimizer-1_3,wire_length_um,350287
+trellis_optimizer-1_4,bench_group_latency_cycles,49
+trellis_optimizer-1_4,bench_lane_block_cycles,18
+trellis_optimizer-1_4,bench_stream_end_ns,10657
+trellis_optimizer-1_4,bench_stream_start_ns,5799
+trellis_optimizer-1_4,cell_area_um2,8912.84
+trellis_optimizer-1_4,core_area_um2,24499.1
+trellis_optimizer-1_4,die_area_um2,25194.2
+trellis_optimizer-1_4,excepted_endpoints,21950
+trellis_optimizer-1_4,exceptions,12
+trellis_optimizer-1_4,hold_slack_ns,0.009855
+trellis_optimizer-1_4,max_delays_ns,11.666
+trellis_optimizer-1_4,period_ns,1.111
+trellis_optimizer-1_4,power_mw,23.2812
+trellis_optimizer-1_4,setup_slack_ns,0.023868
+trellis_optimizer-1_4,synth_cells,58085
+trellis_optimizer-1_4,timed_endpoints,37688
+trellis_optimizer-1_4,wire_length_um,339108
