@@ -8,8 +8,9 @@ and reported only faults they could show. The first review's findings are R1
 to R11, the second review's cases are C1 to C4, and the review of the
 signed-off block gave F1 to F5, with F6 and F7 found while they were
 closed. The review of release 1.0 gave G1 to G3, the review of release 1.1
-G4 and G5, the review of the 1.2 outline plan H1 to H3, and the review of
-the 1.3 change plan J1 to J5. Each fix below is
+G4 and G5, the review of the 1.2 outline plan H1 to H3, the review of
+the 1.3 change plan J1 to J5, and the review of the 1.4 recovery plan K1
+to K4 (in its own section below). Each fix below is
 now in the specification, and the last column names the run that must keep
 it fixed.
 
@@ -330,10 +331,11 @@ off, which release 1.1 closes, and one weakness that stays open.
        not reordered on the final one. The worst hold endpoints at FF are
        scan hops between lanes, which cost hold buffers and wire.
      - low
-     - Open. The chains are to be reordered on the final placement in the
-       release that recovers area and power.
-     - Hold buffer count and wire length before and after, and the scan
-       shift check, in that release.
+     - Closed in release 1.4, whose chains are stitched on the final
+       placement before the tree. Releases 1.0 to 1.3 keep theirs, since
+       they must rebuild as released.
+     - Hold buffers on scan inputs in run r22 (release 1.3) against runs
+       r23 and r24 (release 1.4), and the scan shift check of r24.
 
 Review of release 1.1
 ---------------------
@@ -542,6 +544,88 @@ block the swap-bit write, as the RTL patch does.
        ``trellis_optimizer-1_3`` and own rows named ``eco_1_3_*``. No
        pending row of release 1.3 is listed.
      - The lock check in CI and in run r19.
+
+Review of release 1.3
+---------------------
+
+A review read release 1.3 from what landed (runs r18 to r21, the spare map,
+the change's log, its sign-off configuration, the notes, the layout picture
+and the worst paths), without running anything, and found no fault that
+needs work before the next release. J1 to J5 stay closed with their runs.
+The weak points that stay listed are the guard's tests, which time a ninth
+command against a leaving swap and not against a finishing build, a mutant
+draw with another seed that misses the bar over all modules, the
+typical-only macro views, and the scan chains stitched on a trial placement
+(G3), whose two worst hold paths at SS and TT end on scan inputs.
+
+Review of the 1.4 recovery plan
+-------------------------------
+
+A review read the plan's release 1.4 against release 1.2's RTL with the
+macro wrappers and models, the guard's patch, the flow's setup, scan and
+tree stages, the sign-off configurations, runs r12, r15, r18 and r19 and the
+macros' Liberty, without a flow run. The gated macros kept every result,
+cycle and port in each case worked: each model changes ``rd_out`` and its
+memory only with its enable high, the register file's read beside a write
+of the same row keeps the old contents with separate gates, ``scan_en``
+opens every gate, and resets, builds while groups stream and ring writes
+ahead of builder reads take their enables from release 1.3's logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix (or reason for none)
+     - Covering test or run
+   * - K1
+     - ``clock_gate``'s ICGx1 into a 25 fF macro clock pin gives about
+       357 ps of slew at SS, over the 320 ps limit, and the flow keeps gate
+       cells out of repair. As an ordinary sink the macro pins would land
+       near 434 ps, past the 350 ps insertion cap.
+     - high
+     - The macro gates are a wrapper of their own on ICGx4, placed beside
+       the pin, driving it alone on an unbuffered net, balanced behind the
+       gate by the tree builder, each enable timed against the gate's own
+       clock.
+     - Sign-off's electrical, slack (gating) and clocks checks of runs r23
+       and r24 at every corner, and the own insertion and skew check with
+       the seven macro clock pins among its sinks.
+   * - K2
+     - The hold margin and the chain stitching sit in the shared setup and
+       scan stage, so changing them for release 1.4 would change release
+       1.2's rebuilt database, and 1.3's start check and the 1.1 and 1.0
+       rebuilds would fail.
+     - medium
+     - Every 1.4 step that differs is a stage or setting that only the 1.4
+       build reads. The shared stage scripts are unchanged.
+     - Release 1.3's release run r25 (start check against r15) and the
+       rebuilds of 1.2, 1.1 and 1.0 in runs r26 and r27, all from release
+       1.4's commit.
+   * - K3
+     - The threshold-voltage stage accepts any move that keeps setup at SS
+       and hold at FF. A whole tree level moved to RVT passes both and can
+       take the insertion toward 380 ps.
+     - medium
+     - Clock-network cells (every cell that drives a net reaching a flop
+       or macro clock pin) and clock gates stay out of the stage.
+     - The own insertion and skew check on the final layout of runs r23
+       and r24, and the stage's log of moves by kind, which has no clock
+       cell.
+   * - K4
+     - The plan set the leakage target against 1.9 mW, which holds the
+       macros' 0.77 mW.
+     - low
+     - The baseline is the standard cells' leakage from release 1.3's
+       instance table with the macros left out, 0.995 mW, so the limit is
+       0.597 mW.
+     - The baseline run r22 and the recovery check of runs r23 and r24.
+
+G3 is closed in release 1.4, whose chains are stitched on the final
+placement. Releases 1.0 to 1.3 keep their trial-placement chains, since
+they must rebuild as released.
 
 Checked and found sound
 -----------------------

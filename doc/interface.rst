@@ -541,6 +541,16 @@ high, or later.
 Both resets together behave as each alone, and the block is ready once the
 later of the two has ended as above.
 
+Macro clocks (release 1.4)
+--------------------------
+
+In release 1.4 each macro clock pin is gated, so a macro is clocked only in
+the cycles in which one of its ports is enabled. Ports, results, cycle
+counts and status are those of release 1.3, and no command or setting
+changes. The block's power then follows the stream: an idle block saves
+most of its macro clock power, and a block streaming at full rate saves
+least. The gates open while ``scan_en`` is 1.
+
 Scan
 ----
 

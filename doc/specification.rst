@@ -1180,6 +1180,138 @@ cluster. The longest piece is the copy's own output, 93.5 um with its scan
 chain load, with 202 ps of slew at SS. The other pieces are 77.7, 52.2 and
 67.5 um long.
 
+Release 1.4: power and area recovery
+------------------------------------
+
+Release 1.4 is a new layout of release 1.3's function on the 1.2 outline,
+with the same abstract and pin order. Its one RTL change gates the macros'
+clocks, and its layout recovers hold buffers and leakage. All masks change.
+
+Macro clocks
+~~~~~~~~~~~~
+
+A macro charges its Liberty energy of 1.345 pJ on every edge of its clock
+pin, enabled or not, which is 2.421 mW a pin at 900 MHz and 16.95 mW for
+the seven pins of release 1.3 (run r22). In release 1.4 each macro clock
+pin has a gate of its own, whose enable is the port enable that the macro
+already samples and whose test enable is ``scan_en``. The patch is
+``eco/gate_rtl.patch``, which make applies after the guard's patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Macro pin
+     - Enable
+     - Enabled cycles, whole workload
+     - Enabled cycles, streaming window
+   * - ``u_group_buffer.u_ram.u_read_clock_gate``
+     - ``rclk``
+     - ``read_enable``
+     - 44.7%
+     - 98.8%
+   * - ``u_group_buffer.u_ram.u_write_clock_gate``
+     - ``wclk``
+     - ``write_enable``
+     - 44.7%
+     - 98.8%
+   * - ``u_rate_table.u_ram_low.u_clock_gate``, ``u_ram_high``
+     - ``clk``
+     - read or write enable
+     - 40.1%
+     - 87.8%
+   * - ``u_probability_store.u_ram.u_clock_gate``
+     - ``clk``
+     - bridge write or builder read
+     - 4.0%
+     - 0%
+   * - ``u_survivor_store.gen_bank[0].u_ram.u_clock_gate``, ``[1]``
+     - ``clk``
+     - bank write or read
+     - 39.4%, 39.3%
+     - 87.1%, 86.9%
+
+Each macro model changes ``rd_out`` and its contents only in a cycle with
+its enable high, so the gated macro behaves as the free-running one, and
+the register file's read beside a write of the same row keeps the old
+contents with separate read and write gates. No enable was narrowed. With
+the fractions above the clock pins take about 6.1 mW over the whole
+workload and 13.3 mW in the window, against 16.95 mW.
+
+``clock_gate``'s ICGx1 would drive a 25 fF macro clock pin with about
+357 ps of slew at SS, over the 320 ps limit. The macro gates are therefore
+their own wrapper, ``macro_clock_gate``, on ``ICGx4_ASAP7_75t_R`` (about
+76 ps and 95 ps of slew into 25 fF at SS). The layout places each one beside
+its pin and keeps the gated net unbuffered, so the gate drives the pin alone,
+and the tree builder balances the pin behind the gate with the flops. Each
+enable is timed by sign-off's gating check against its gate's own clock.
+
+Layout of release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+Every step of release 1.4 that differs from the shared flow is a stage or
+setting that only the 1.4 build reads (``flow/release_1_4.mk`` and
+``flow/release_1_4/``), so releases 1.0 to 1.3 rebuild to their SHA-256.
+
+- The floorplan, macro places and power grid are the shared stages'. The
+  floorplan places the north and south pins by the netlist's connections,
+  which the gates change, so every signal pin is then put back where
+  release 1.3's abstract has it.
+- The flops are swapped to scan flops without chains, and the spare cells
+  are built as in release 1.2 and moved to the places of release 1.2's
+  spare list.
+- After the shared placement the chains are stitched on the final
+  placement, one domain a chain: seven core chains of 972 or 973 flops in
+  strips from west to east, each walked in serpentine bands, and the ring
+  chain of 333. An even chain ends on a buffer in front of its
+  ``scan_out``, because its last flop can stand beside the port.
+- Hold repair aims at 10 ps. Release 1.2's repair on the global route left
+  20.0 ps of hold at FF where sign-off read 15.8 ps, so the flow reads
+  4.2 ps optimistic, and flat timing of abutted instances loses 4 to 6 ps
+  more inside a block. Repair may use the kit's hold cells (``HB*xp67``),
+  and aims slews 40 ps under the 320 ps limit, since hold cells come after
+  the last design repair.
+- Setup repair on the global route runs only if an end misses. Where none
+  did, it resized over 12,000 cells and left hold worse, which cost hold
+  buffers.
+- After routing, a stage on the routed database moves cells outside the
+  clock network to the slower threshold of the same footprint (SLVT to LVT
+  to RVT) while setup at SS keeps 20 ps and hold at FF and SS keeps 5 ps.
+  Clock-tree buffers and clock gates stay as they are, because a whole tree
+  level moved to RVT shifts every sink alike and passes every slack check
+  while the insertion grows.
+
+Targets of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every target of the requirements holds as in release 1.3. The baselines are
+run r22's, on release 1.3's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (r22)
+     - Release 1.4 limit
+   * - power on the sign-off workload at SS
+     - 34.88 mW
+     - 28.0 mW
+   * - standard-cell leakage at SS, macros left out
+     - 0.995 mW
+     - 0.597 mW (60%)
+   * - power in the streaming window (5,799 to 10,657 ns)
+     - 42.13 mW
+     - below 42.13 mW
+   * - placed cells
+     - 66,807
+     - 65,500
+   * - cell area
+     - 9,111.3 um2
+     - 8,950 um2
+
+The abstract and the pin-order file must equal release 1.3's byte for
+byte, and all 36 spare flip-flops and 128 spare gates stay free.
+
 Timing budgets
 --------------
 
