@@ -20,3 +20,5 @@ r18_eco_1_3,2026-12-25,6f0f96e,sign-off,0.037,0.000,0.016,0,0,13882,66807,releas
 r19_release_1_3,2026-12-26,0297a61,release sign-off,0.037,0.000,0.016,0,0,13882,66807,release 1.3; clean checkout with the lock in place and the release bars; release 1.2 rebuilt and held to r15's SHA-256; frozen goals record and rebuilt passed; every own check and self-test passed; same views as r18; first attempt at 9225741 stopped on the missing reference synthesis
 r20_release_1_2_at_1_3,2026-12-26,0297a61,release sign-off,0.037,0.000,0.016,0,0,13882,66807,release 1.2 rebuilt from release 1.3's commit beside r19; sign-off with the release bars passed; every own check and self-test passed; every view equal to r15's
 r21_releases_1_1_1_0_at_1_3,2026-12-26,0297a61,hand-off views,,,,,,,,releases 1.1 and 1.0 rebuilt to their views from release 1.3's commit; all 20 views of each equal to r12's and r10's; sign-off not run
+r22_baseline_1_3,2026-12-26,0297a61,power baseline,,,,,,,,release 1.3 measured for release 1.4: whole-workload and streaming-window power; standard-cell leakage 0.995 mW; hold buffers and cells by kind; no layout built
+r23_recovery_1_4,2026-12-26,5a36944,whole sign-off,0.024,0.000,0.010,0,0,13684,64911,release 1.4 development run with --record; SIGNOFF PASS; power 23.28 mW; standard-cell leakage 53.9% of r22; every own check passed
