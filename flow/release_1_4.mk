@@ -11,6 +11,9 @@ VT_SCRIPT ?= $(STAGE_DIR)/vt.tcl
 FLOORPLAN_PLACED_DEF := $(LAYOUT_DIR)/final.def
 FLOORPLAN_SCAN_ENV := CHECK_CHAINS=0
 
+# The self-tests that break a placed design take it with its chains
+PLACED_DEF := $(LAYOUT_DIR)/stitch.def
+
 .PHONY: stitch vt
 
 stitch: $(LAYOUT_DIR)/stitch.odb

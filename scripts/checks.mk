@@ -12,7 +12,7 @@ STA ?= sta
 
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 KIT_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-PLACED_DEF = $(LAYOUT_DIR)/place.def
+PLACED_DEF ?= $(LAYOUT_DIR)/place.def
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
 CHECKS := check-xprop check-slvt check-clocks check-m7 check-abutment check-views check-scan \
