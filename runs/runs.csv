@@ -22,5 +22,7 @@ r20_release_1_2_at_1_3,2026-12-26,0297a61,release sign-off,0.037,0.000,0.016,0,0
 r21_releases_1_1_1_0_at_1_3,2026-12-26,0297a61,hand-off views,,,,,,,,releases 1.1 and 1.0 rebuilt to their views from release 1.3's commit; all 20 views of each equal to r12's and r10's; sign-off not run
 r22_baseline_1_3,2026-12-26,0297a61,power baseline,,,,,,,,release 1.3 measured for release 1.4: whole-workload and streaming-window power; standard-cell leakage 0.995 mW; hold buffers and cells by kind; no layout built
 r23_recovery_1_4,2026-12-26,5a36944,whole sign-off,0.024,0.000,0.010,0,0,13684,64911,release 1.4 development run with --record; SIGNOFF PASS; power 23.28 mW; standard-cell leakage 53.9% of r22; every own check passed
+r24_release_1_4,2026-12-26,7e3c186,release sign-off,0.024,0.000,0.010,0,0,13684,64911,release 1.4; clean checkout with the lock in place and the release bars; goals record and rebuilt passed with the abstract and pin order equal to release 1.3's; every own check and self-test passed; same views as r23; a first run at d60770f failed the scan self-test on a placed design without chains
 r25_release_1_3_at_1_4,2026-12-26,d60770f,release sign-off,0.037,0.000,0.016,0,0,13882,66807,release 1.3 signed off again at release 1.4 with the release bars; release 1.2 rebuilt and held to r15's SHA-256; every view equal to r19's; one commit before release 1.4's whose code change release 1.3 reads with the same value; a first attempt stopped when memory ran out
+r26_release_1_2_at_1_4,2026-12-26,7e3c186,release sign-off,0.037,0.000,0.016,0,0,13882,66807,release 1.2 rebuilt from release 1.4's commit; sign-off with the release bars passed; every own check passed; every view equal to r15's
 r27_releases_1_1_1_0_at_1_4,2026-12-26,7e3c186,hand-off views,,,,,,,,releases 1.1 and 1.0 rebuilt to their views from release 1.4's commit; all 20 views of each equal to r12's and r10's; sign-off not run
