@@ -203,8 +203,9 @@ its global-route repair left 20.00 ps at FF (build/1_2/layout/route.log)
 where sign-off read 15.83 ps (r15), a gap of 4.2 ps, and flat timing of
 abutted instances loses 4 to 6 ps more inside a block, so the margin is
 10 ps. In this run the global-route repair left 10.08 ps at FF and sign-off
-read 9.86 ps, a gap of 0.2 ps. The flat timing check read 8.8 ps for the
-worst hold of two abutted instances at FF.
+read 9.86 ps, a gap of 0.2 ps. The flat timing check read 9.9 ps for the
+worst hold of two abutted instances at FF (8.8 ps at step 7's 10 ps setup
+floor).
 
 Macro clock pins
 ----------------
