@@ -601,9 +601,11 @@ ahead of builder reads take their enables from release 1.3's logic.
      - medium
      - Every 1.4 step that differs is a stage or setting that only the 1.4
        build reads. The shared stage scripts are unchanged.
-     - Release 1.3's release run r25 (start check against r15) and the
-       rebuilds of 1.2, 1.1 and 1.0 in runs r26 and r27, all from release
-       1.4's commit.
+     - Release 1.3's release run r25 (start check against r15, at
+       ``d60770f``, which differs from release 1.4's commit only in a
+       setting that release 1.3 reads with the same value), and release
+       1.2's sign-off r26 and the rebuilds of 1.1 and 1.0 in run r27, both
+       from release 1.4's commit.
    * - K3
      - The threshold-voltage stage accepts any move that keeps setup at SS
        and hold at FF. A whole tree level moved to RVT passes both and can

@@ -6,19 +6,48 @@ row, abutted west to east. Each instance has its own quantizer stream on the
 north edge and its own token packer stream on the south edge, and the four
 share one register ring that passes through them from west to east. The
 ports and formats are in the interface note, and the pin placement is in the
-specification, section Floorplan. This note describes release 1.3, the one
-to integrate. It is release 1.2's layout with the command-queue guard added
-as a metal-only change on its spare cells, so its outline, pins, cells,
-clock tree and power grid are release 1.2's, and the figures of those name
-run r14, the whole sign-off of the 1.2 outline, which the release run r15
-repeated. Figures of the change name runs r18 and r19. Releases 1.2, 1.1
-and 1.0 are kept only so that they can be rebuilt, and their figures are in
-their own run records (r14 to r17, r11 to r13, r09 and r10).
+specification, section Floorplan. This note describes release 1.4, the one
+to integrate. It is a new layout of release 1.3's function, the
+command-queue guard included, with each macro clock pin behind a clock gate
+of its own. Its abstract and pin-order file are release 1.3's byte for
+byte, so it takes release 1.3's place in a chip without change, with new
+Liberty views and lower power. Figures of release 1.4 name runs r23 and
+r24. Figures that release 1.4 shares with 1.3 and 1.2 (outline, pins,
+grid) name run r14, the whole sign-off of the 1.2 outline, which the
+release run r15 repeated. Release 1.3's change is described below for a
+chip that taped out release 1.2. Releases 1.3, 1.2, 1.1 and 1.0 are kept
+so that they can be rebuilt, and their figures are in their own run
+records (r18 to r21, r14 to r17, r11 to r13, r09 and r10).
+
+Release 1.4
+-----------
+
+For the chip, release 1.4 differs from release 1.3 in these ways:
+
+- Each macro is clocked only in the cycles in which one of its ports is
+  enabled. Ports, results, cycle counts and status bits are those of
+  release 1.3 (the interface note, section Macro clocks).
+- The block takes 23.28 mW on the sign-off workload at SS, against
+  34.88 mW, and 37.48 mW in its streaming window, against 42.13 mW. The
+  standard cells leak 0.536 mW, against 0.995 mW (runs r22 and r23).
+- The LEF abstract and the pin-order file in ``handoff/1_4`` equal those of
+  ``handoff/1_3``, which sign-off's rebuilt check holds in every run of
+  release 1.4. The Liberty views are new, and all masks differ.
+- Setup at SS is +23.9 ps and hold at FF +9.9 ps, against +37.3 ps and
+  +15.8 ps in release 1.3. The ring hop and the flat timing of abutted
+  instances pass at every corner (own checks), and the flat timing check
+  reads +9.9 ps for the worst hold of two abutted instances at FF.
+- Clock insertion is 252.2 ps and skew 22.5 ps on ``clk`` at SS, the seven
+  macro clock pins included (own check), against the chip's caps of
+  350 ps and 80 ps.
+- All 36 spare flip-flops and 128 spare gates are free again, at release
+  1.2's places, since the guard is ordinary logic in this netlist.
 
 Release 1.3
 -----------
 
-For the chip, release 1.3 differs from release 1.2 in three ways:
+For a chip that taped out release 1.2, release 1.3 differs from it in three
+ways:
 
 - Status bit 8 of a status reply, ``command_overflow``, is set when a
   ninth build or swap is dropped, and a clear command or the core reset
@@ -209,6 +238,12 @@ insertion the range of the late ones, and the skew is the spread of the late
 arrivals. The sinks include the 36 spare flip-flops. Every figure stays
 within the block's limit of 350 ps insertion and 80 ps skew.
 
+In release 1.4 the seven macro clock pins are each behind a gate of their
+own, and the tree balances them with the flops. At SS the late insertion
+of ``clk`` is 229.7 to 252.2 ps over 6,813 sinks, the macro pins at 230.2
+to 237.1 ps with 76 to 77 ps of slew, and the skew is 22.5 ps; at FF the
+late insertion is 139.5 to 166.3 ps with 26.8 ps of skew (run r23).
+
 Resets
 ------
 
@@ -262,6 +297,11 @@ The scan flip-flops have an inverting output, so a chain may invert the
 data between flops. The chains include the spare flip-flops, 31 on the core
 chains and 5 on the ring chain. The scan shift check shifts a known pattern
 through every chain of the routed netlist (run r14).
+
+Release 1.4 stitches its chains on the final placement, with the same
+ports and domains: chains 0 to 6 hold 972 or 973 flip-flops each and chain
+7 the 333 of ``ring_clk`` (run r23). Each core chain runs through one strip
+of the block from west to east.
 
 The north pins run, from west to east, ``scan_in[7]`` to ``scan_in[0]``.
 The south pins run ``scan_out[2]``, ``scan_out[3]``, ``scan_out[1]``,
@@ -353,7 +393,9 @@ strap pitch divides the width, so the M9 straps of the array repeat at
 lands its bumps or straps. The block's own static drop from its M9 pins is
 1.05% on VDD and 0.73% on VSS (6.6 and 4.6 mV) at SS on the workload's
 activity, with each macro taken at 1.5 mW, both worst at the group buffer
-in the north-east corner (run r14). The chip's own drop to those pins adds
+in the north-east corner (run r14). In release 1.4, at 23.28 mW, the
+drop is 0.62% on VDD and 0.43% on VSS (3.9 and 2.7 mV, run r23). The
+chip's own drop to those pins adds
 to it, and the two must stay within the chip's budget.
 
 Spare cells
@@ -430,8 +472,9 @@ A metal-only change uses them as follows:
 - The change is a script on the routed database, and its own sign-off holds
   the base layers frozen.
 
-Release 1.3 used 26 spares for the guard (``eco/spare_map_1_3.txt``), and
-these are left:
+In release 1.4 all 164 spares are free, at release 1.2's places (run
+r23). Release 1.3 used 26 of them for the guard
+(``eco/spare_map_1_3.txt``), and in release 1.3 these are left:
 
 .. list-table::
    :header-rows: 1
@@ -486,9 +529,10 @@ Hand-off views
 --------------
 
 The views that the chip reads as text are committed in the repository's
-handoff folder, ``handoff/1_3`` for this release and ``handoff/1_2``,
-``handoff/1_1`` and ``handoff/1_0`` for the earlier ones, and every sign-off
-run rebuilds those of its release and checks them equal.
+handoff folder, ``handoff/1_4`` for this release and ``handoff/1_3``,
+``handoff/1_2``, ``handoff/1_1`` and ``handoff/1_0`` for the earlier ones,
+and every sign-off run rebuilds those of its release and checks them equal.
+Release 1.4's abstract and pin-order file equal release 1.3's.
 The rest is built by the Makefile from a clean checkout, and the release
 record gives the SHA-256 of each.
 

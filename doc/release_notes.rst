@@ -1,6 +1,138 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of ``trellis_optimizer`` is commit ``7e3c186``. It is a new
+layout of release 1.3's function on the 1.2 outline, with each macro clock
+pin behind a gate of its own, and it recovers power and cell area. Its
+abstract and pin-order file are release 1.3's byte for byte, so a chip takes
+it in place of release 1.3 without change. It was signed off by run r24:
+``make RELEASE=1_4 signoff`` with ``signoff run --release``, from a clean
+checkout with the lock in place and empty build folders. The run gave
+SIGNOFF PASS with the release bars, the lock, goals, record and rebuilt
+checks passing, every own check passed, and each own check failed its
+broken input in the self-tests. Every view that it built equals the
+development run r23's. A first release run at ``d60770f`` passed sign-off
+and the own checks with the same views, but its scan self-test stopped on a
+placed netlist without chains, and ``7e3c186`` gives the self-tests the
+stitched one. From the release commit, run r26 signed off release 1.2 with
+every view equal to r15's, and run r27 rebuilt releases 1.1 and 1.0 to the
+views of r12 and r10. Run r25 signed off release 1.3 (which rebuilt release
+1.2 and held it to r15's SHA-256) with every view equal to r19's, at
+``d60770f``. The only change of code from there to the release commit is a
+setting that release 1.3's build and checks read with the same value. The
+baseline of release 1.3 is run r22.
+
+What changed against 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Each macro clock pin (the register file's read and write apart) has its
+  own clock gate, enabled in exactly the cycles in which that port is
+  enabled, with ``scan_en`` as its test enable. The gates are a wrapper of
+  their own on ICGx4, each beside its pin and driving it alone (K1). The
+  patch is ``eco/gate_rtl.patch``, applied after the guard's patch, and
+  the bench, coverage, mutants, four-state simulation and scan shift ran on
+  the patched copy with the locked testbench. Results, cycles, ports and
+  pins are release 1.3's.
+- Every layout step that differs is a stage or setting that only the 1.4
+  build reads (``flow/release_1_4.mk``, ``flow/release_1_4/``), so the shared
+  stage scripts are unchanged (K2): the signal pins put back at release
+  1.3's places, the spare cells at release 1.2's, the chains stitched on the
+  final placement before the tree (G3), a hold margin of 10 ps from the
+  measured gap, the kit's hold cells, and a stage after routing that moves
+  cells outside the clock network to slower thresholds (K3).
+- Hold buffers fell from 4,472 to 2,140: 848 on macro inputs against
+  2,445, 994 on scan inputs against 2,600, and 307 on functional inputs
+  against 636.
+- The standard cells' leakage is 0.536 mW, 53.9% of release 1.3's 0.995 mW,
+  taken from sign-off's instance table with the macros left out (K4). The
+  recovery check holds it to 60% and the streaming-window power below
+  release 1.3's.
+- All 36 spare flip-flops and 128 spare gates are free.
+
+Views handed off
+~~~~~~~~~~~~~~~~
+
+The views in handoff/1_4 are those to integrate. The LEF abstract and the
+pin-order file equal release 1.3's (sign-off's rebuilt check against
+handoff/1_3 in every 1.4 run), and the Liberty views are new. ``make
+RELEASE=1_4 handoff`` builds the rest, and the run record gives the SHA-256
+of every built view.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured in r24
+   * - power, workload at SS
+     - 28.0 mW
+     - 23.28 mW (34.88 mW in release 1.3)
+   * - standard-cell leakage at SS
+     - 0.597 mW, 60% of release 1.3's
+     - 0.536 mW
+   * - power in the streaming window
+     - below 42.13 mW
+     - 37.48 mW
+   * - placed cells
+     - 65,500
+     - 64,911
+   * - cell area
+     - 8,950 um2
+     - 8,912.8 um2
+   * - abstract and pin order
+     - release 1.3's, byte for byte
+     - equal
+   * - core clock, setup at SS
+     - 900 MHz
+     - +23.9 ps
+   * - hold, SS / TT / FF
+     - 8 ps uncertainty
+     - +24.7 / +15.8 / +9.9 ps
+   * - clock insertion and skew at SS, macro pins included
+     - 350 ps, 80 ps
+     - clk 252.2 and 22.5 ps, ring_clk 216.3 and 9.0 ps
+   * - macro clock pin slew at SS
+     - 320 ps
+     - 75.7 to 76.9 ps
+   * - SLVT share
+     - 35%
+     - 4.5%
+   * - static IR drop
+     - 3% a rail
+     - 0.62% VDD, 0.43% VSS
+   * - spare cells
+     - all free
+     - 36 flops, 128 gates
+   * - lane rate, group latency
+     - 18 cycles, 53 cycles
+     - 18, 49 cycles
+   * - coverage and mutants of the patched RTL
+     - 90%; 85% of 30, 70% of 20
+     - 100% lines, 99.6% branches; 93.3%, 85%
+
+Open or weak
+~~~~~~~~~~~~
+
+- The scan class of hold buffers fell by 62% but did not vanish. Neighbours
+  on a chain now have almost no wire between them, so a hop between two
+  leaves of the tree gets its hold from cells alone.
+- The repair on the global route strings about 20 hold cells onto each end
+  that it takes, against about one behind the tree, and a higher margin
+  behind the tree made the total worse (run r23).
+- Setup at SS is +23.9 ps and hold at FF +9.9 ps, less than release 1.3's,
+  because the threshold-voltage stage spends slack down to its floors.
+- The macro figures, the gates' enables among them, rest on typical-only
+  views. The DRC deck checks a draw of windows, and the kit has no antenna
+  rules.
+- The guard's tests and the mutant draws are release 1.3's, with the same
+  weak points.
+
 Release 1.3
 -----------
 

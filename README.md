@@ -13,49 +13,58 @@ placed four times side by side in an encoder SoC.
 
 ## Targets and results
 
-Release 1.3 is the one to integrate. It is release 1.2's layout (the 1.2
-outline, 129.600 x 194.400 um, exactly 1.5 times as tall as it is wide, on
-the chip's track grid) with the command-queue guard added as a metal-only
-change on the spare cells. Releases 1.2, 1.1 (129.600 x 200.340 um) and 1.0
-(131.598 x 197.370 um) are kept so that each rebuilds exactly from the same
-commit. Every 1.3 figure comes from run r18, the whole `make RELEASE=1_3
-signoff` at commit `6f0f96e`, recorded with the report lines behind each
-figure in runs/r18_eco_1_3.rst; the release run r19 is recorded in
-runs/r19_release_1_3.rst. The 1.2 figures are those of run r14
-(runs/r14_outline_1_2.rst), the 1.1 figures those of run r11 and the 1.0
-figures those of run r10. "Sign-off" marks a figure of the sign-off
+Release 1.4 is the one to integrate. It is a new layout of release 1.3's
+function on the 1.2 outline (129.600 x 194.400 um, exactly 1.5 times as
+tall as it is wide, on the chip's track grid), with each macro clock pin
+behind its own gate, fewer hold buffers and cells moved to slower
+thresholds, and with release 1.3's abstract and pin order. Release 1.3 is
+release 1.2's layout with the command-queue guard added as a metal-only
+change on the spare cells. Releases 1.3, 1.2, 1.1 (129.600 x 200.340 um)
+and 1.0 (131.598 x 197.370 um) are kept so that each rebuilds exactly from
+the same commit. Every 1.4 figure comes from run r23, the whole `make
+RELEASE=1_4 signoff` of the layout at commit `5a36944`, recorded with the
+report lines behind each figure in runs/r23_recovery_1_4.rst, and its
+baseline is run r22 (runs/r22_baseline_1_3.rst); the release run r24 is
+recorded in runs/r24_release_1_4.rst. Every 1.3 figure comes from run r18
+(runs/r18_eco_1_3.rst), at commit `6f0f96e`. The 1.2 figures are those of
+run r14 (runs/r14_outline_1_2.rst), the 1.1 figures those of run r11 and
+the 1.0 figures those of run r10. "Sign-off" marks a figure of the sign-off
 command, "own check" one of the project's checks in the same run. SS is
 0.63 V and 100 C, with 5% OCV.
 
-| Target | Limit | release 1.3 (r18) | 1.2 outline (r14) | 1.1 outline (r11) | 1.0 outline (r10) |
-|---|---|---|---|---|---|
-| core clock, setup at SS (func) | 900 MHz, 1.111 ns | +37.3 ps, TNS 0 (sign-off) | +37.3 ps, TNS 0 (sign-off) | +36.1 ps | +39.0 ps |
-| ring clock, setup at SS (func) | 200 MHz | met (sign-off slack check) | met (sign-off slack check) | met | met |
-| hold (func), SS / TT / FF | 8 ps uncertainty | +41.2 / +28.9 / +15.8 ps (sign-off) | +41.2 / +28.4 / +15.8 ps (sign-off) | +29.3 / +23.2 / +14.9 ps | +36.3 / +23.6 / +13.5 ps |
-| scan shift at 100 MHz | setup at SS, hold at FF | +779.0 ps, +15.8 ps (sign-off) | +779.0 ps, +15.8 ps (sign-off) | +781.7 ps, +14.9 ps | +823.6 ps, +13.5 ps |
-| `scan_en` in shift mode | 5 ns of the 10 ns scan period | setup +3.39 ns, hold +91.5 ps at SS; +4.05 ns, +33.4 ps at FF (own check) | setup +3.39 ns, hold +91.5 ps at SS; +4.05 ns, +33.1 ps at FF (own check on sign-off's reports) | +3.36 ns, +94 ps; +4.03 ns, +40 ps | +3.16 ns, +86 ps; +3.93 ns, +32 ps |
-| port budgets | 445 ps in, 555 ps out, 2.25 ns ring | met (sign-off sdc and slack checks) | met (sign-off sdc and slack checks) | met | met |
-| crossing bounds | Gray bits and toggles 555 ps | met; arrival spread at most 95.7 ps (own check); the new status bit is a qualified crossing (sign-off) | met at every corner; arrival spread at most 95.5 ps (own check) | at most 91.3 ps | at most 95.0 ps |
-| clock insertion, SS | at most 350 ps | clk 249.9 ps, ring_clk 210.5 ps (own check) | clk 249.8 ps, ring_clk 210.2 ps at the latest sink (own check); mean 217.2 ps (sign-off) | 243.1, 223.9 ps | 249.7, 213.8 ps |
-| clock skew, SS | at most 80 ps | clk 23.0 ps, ring_clk 8.5 ps (own check) | clk 23.1 ps, ring_clk 8.5 ps (own check) | 18.5, 13.7 ps | 22.2, 4.8 ps |
-| SLVT share | at most 35% of cells | 15.4% (own check) | 15.4% (own check) | 21.1% | 13.1% |
-| outline | 1.5 times as tall as wide, 54% at the floorplan | the 1.2 outline, unchanged (sign-off frozen check and goals) | 129.600 x 194.400 um, 25,194 um2 (sign-off goals on area, width and height); aspect 1.5000 and 54.35% at the floorplan (own check); 57.0% routed | 129.600 x 200.340 um, 25,964 um2; aspect 1.5458 | 131.598 x 197.370 um, 25,973 um2; aspect 1.4998 |
-| chip grid | every pin of four abutted copies on one track pattern a layer | the 1.2 abstract, unchanged (own check) | 884 of 884 pins on the kit's tracks, M8 and M9 straps continuous over 3 seams, M9 straps and M7 landings on the die's tracks (own check) | same | 465 pins off the tracks |
-| signal layers | M1 to M6, M7 clear | no signal above M6 (sign-off); 1,805 of 2,025 M7 tracks free (own check) | no signal above M6 (sign-off); 1,805 of 2,025 M7 tracks free over one copy (own check) | 1,805 of 2,025 | 1,836 of 2,056 |
-| static IR drop | at most 3% per rail, 1.5 mW a macro | 1.05% VDD, 0.73% VSS (sign-off) | 1.05% VDD, 0.73% VSS (sign-off) | 1.86%, 2.28% | 1.49%, 1.83% |
-| spare cells | three changes of about 10 flops and 40 gates | 26 used by the change (3 flops, 23 gates), 33 flops and 105 gates left, the used ones exactly as mapped (own check) | 36 scan flops and 128 gates in 7 clusters, each tied and fixed, at most 2.5 um from its unit (own check) | at most 3.9 um | none |
-| full scan | every flop on a chain | 8 chains, 7,136 flops shifted, the used spares included (own check) | 8 chains, 7,136 flops shifted, spares included (own check) | 7,136 flops | 7,100 flops |
-| command queue | a ninth build or swap is dropped and reported (interface note) | dropped, status bit 8 set, pending bits clear; tested in four bench runs and on the changed netlist (sign-off bench and gate simulation) | not guarded | not guarded | not guarded |
-| frozen base layers (1.3) | no cell added, removed, moved or resized; M7 to M9, V6 to V8 unchanged | 0, 0, 0, 0; 69 nets rerouted on M1 to M6 (sign-off frozen check and goals) | | | |
-| lane rate | one block per lane every 18 cycles | 18 cycles (sign-off goal, bench) | 18 cycles (sign-off goal, bench) | 18 | 18 |
-| group latency | at most 53 cycles, equal for every group | 49 cycles for every group (sign-off goal, bench) | 49 cycles for every group (sign-off goal, bench) | 49 | 49 |
-| results | bit-exact to the C model | 12 bench runs pass, four with the guard's steps (sign-off) | 12 bench runs pass (sign-off) | pass | pass |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches, 279 of 280, of the patched RTL (sign-off) | 100% lines, 99.6% branches, 276 of 277 (sign-off) | same | same |
-| mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 17 of 20 (85%), 5 survivors (sign-off) | 28 of 30 (93.3%), 17 of 20 (85%), 5 survivors (sign-off) | same | same |
-| cells | about 58,500 synthesized and 65,100 placed (specification, section Size) | 66,807 placed, none added, removed, moved or resized (sign-off goals) | 58,816 synthesized, 66,807 placed (sign-off) | 58,816, 66,246 | 58,816, 66,388 |
-| Liberty views at SS, TT, FF | port timing within 10 ps of the block | 5.6 / 4.9 / 5.8 ps (own check) | 5.6 / 4.9 / 5.8 ps (own check) | 5.7 / 5.3 / 6.2 ps | 6.6 / 5.1 / 4.5 ps |
-| ring hop between abutted instances | | hold +79.6 ps at FF; flat timing within 7.5 ps (own check) | hold +79.7 ps, setup +4.65 ns at FF; flat timing within 7.5 ps (own check) | +69.2 ps | +75.7 ps |
-| power (workload, SS libraries) | | 34.9 mW (sign-off) | 34.9 mW (sign-off) | 35.1 mW | 34.6 mW |
+| Target | Limit | release 1.4 (r23) | release 1.3 (r18) | 1.2 outline (r14) | 1.1 outline (r11) | 1.0 outline (r10) |
+|---|---|---|---|---|---|---|
+| core clock, setup at SS (func) | 900 MHz, 1.111 ns | +23.9 ps, TNS 0 (sign-off) | +37.3 ps, TNS 0 (sign-off) | +37.3 ps, TNS 0 (sign-off) | +36.1 ps | +39.0 ps |
+| ring clock, setup at SS (func) | 200 MHz | met (sign-off slack check) | met (sign-off slack check) | met (sign-off slack check) | met | met |
+| hold (func), SS / TT / FF | 8 ps uncertainty | +24.7 / +15.8 / +9.9 ps (sign-off) | +41.2 / +28.9 / +15.8 ps (sign-off) | +41.2 / +28.4 / +15.8 ps (sign-off) | +29.3 / +23.2 / +14.9 ps | +36.3 / +23.6 / +13.5 ps |
+| scan shift at 100 MHz | setup at SS, hold at FF | +826.6 ps, +9.9 ps (sign-off) | +779.0 ps, +15.8 ps (sign-off) | +779.0 ps, +15.8 ps (sign-off) | +781.7 ps, +14.9 ps | +823.6 ps, +13.5 ps |
+| `scan_en` in shift mode | 5 ns of the 10 ns scan period | setup +3.51 ns, hold +51.1 ps at SS; +4.10 ns, +21.7 ps at FF (own check) | setup +3.39 ns, hold +91.5 ps at SS; +4.05 ns, +33.4 ps at FF (own check) | setup +3.39 ns, hold +91.5 ps at SS; +4.05 ns, +33.1 ps at FF (own check on sign-off's reports) | +3.36 ns, +94 ps; +4.03 ns, +40 ps | +3.16 ns, +86 ps; +3.93 ns, +32 ps |
+| port budgets | 445 ps in, 555 ps out, 2.25 ns ring | met (sign-off sdc and slack checks) | met (sign-off sdc and slack checks) | met (sign-off sdc and slack checks) | met | met |
+| crossing bounds | Gray bits and toggles 555 ps | met; arrival spread at most 93.0 ps (own check) | met; arrival spread at most 95.7 ps (own check); the new status bit is a qualified crossing (sign-off) | met at every corner; arrival spread at most 95.5 ps (own check) | at most 91.3 ps | at most 95.0 ps |
+| clock insertion, SS | at most 350 ps | clk 252.2 ps with the 7 macro pins behind their gates, ring_clk 216.3 ps (own check) | clk 249.9 ps, ring_clk 210.5 ps (own check) | clk 249.8 ps, ring_clk 210.2 ps at the latest sink (own check); mean 217.2 ps (sign-off) | 243.1, 223.9 ps | 249.7, 213.8 ps |
+| clock skew, SS | at most 80 ps | clk 22.5 ps, ring_clk 9.0 ps (own check) | clk 23.0 ps, ring_clk 8.5 ps (own check) | clk 23.1 ps, ring_clk 8.5 ps (own check) | 18.5, 13.7 ps | 22.2, 4.8 ps |
+| SLVT share | at most 35% of cells | 4.5% (own check) | 15.4% (own check) | 15.4% (own check) | 21.1% | 13.1% |
+| outline | 1.5 times as tall as wide, 54% at the floorplan | the 1.2 outline (sign-off goals on area, width and height) | the 1.2 outline, unchanged (sign-off frozen check and goals) | 129.600 x 194.400 um, 25,194 um2 (sign-off goals on area, width and height); aspect 1.5000 and 54.35% at the floorplan (own check); 57.0% routed | 129.600 x 200.340 um, 25,964 um2; aspect 1.5458 | 131.598 x 197.370 um, 25,973 um2; aspect 1.4998 |
+| chip grid | every pin of four abutted copies on one track pattern a layer | 884 of 884 pins on the kit's tracks; abstract equal to release 1.3's (own check, sign-off rebuilt check) | the 1.2 abstract, unchanged (own check) | 884 of 884 pins on the kit's tracks, M8 and M9 straps continuous over 3 seams, M9 straps and M7 landings on the die's tracks (own check) | same | 465 pins off the tracks |
+| signal layers | M1 to M6, M7 clear | no signal above M6 (sign-off); 1,805 of 2,025 M7 tracks free (own check) | no signal above M6 (sign-off); 1,805 of 2,025 M7 tracks free (own check) | no signal above M6 (sign-off); 1,805 of 2,025 M7 tracks free over one copy (own check) | 1,805 of 2,025 | 1,836 of 2,056 |
+| static IR drop | at most 3% per rail, 1.5 mW a macro | 0.62% VDD, 0.43% VSS (sign-off) | 1.05% VDD, 0.73% VSS (sign-off) | 1.05% VDD, 0.73% VSS (sign-off) | 1.86%, 2.28% | 1.49%, 1.83% |
+| spare cells | three changes of about 10 flops and 40 gates | all 36 scan flops and 128 gates free at release 1.2's places (own check) | 26 used by the change (3 flops, 23 gates), 33 flops and 105 gates left, the used ones exactly as mapped (own check) | 36 scan flops and 128 gates in 7 clusters, each tied and fixed, at most 2.5 um from its unit (own check) | at most 3.9 um | none |
+| full scan | every flop on a chain | 8 chains stitched on the final placement, 7,139 flops shifted (own check) | 8 chains, 7,136 flops shifted, the used spares included (own check) | 8 chains, 7,136 flops shifted, spares included (own check) | 7,136 flops | 7,100 flops |
+| command queue | a ninth build or swap is dropped and reported (interface note) | as release 1.3 (sign-off bench and gate simulation) | dropped, status bit 8 set, pending bits clear; tested in four bench runs and on the changed netlist (sign-off bench and gate simulation) | not guarded | not guarded | not guarded |
+| frozen base layers (1.3) | no cell added, removed, moved or resized; M7 to M9, V6 to V8 unchanged |  | 0, 0, 0, 0; 69 nets rerouted on M1 to M6 (sign-off frozen check and goals) | | | |
+| lane rate | one block per lane every 18 cycles | 18 cycles (sign-off goal, bench) | 18 cycles (sign-off goal, bench) | 18 cycles (sign-off goal, bench) | 18 | 18 |
+| group latency | at most 53 cycles, equal for every group | 49 cycles for every group (sign-off goal, bench) | 49 cycles for every group (sign-off goal, bench) | 49 cycles for every group (sign-off goal, bench) | 49 | 49 |
+| results | bit-exact to the C model | 12 bench runs pass, four with the guard's steps (sign-off) | 12 bench runs pass, four with the guard's steps (sign-off) | 12 bench runs pass (sign-off) | pass | pass |
+| coverage | 90% lines and branches | 100% lines, 99.6% branches of the patched RTL (sign-off) | 100% lines, 99.6% branches, 279 of 280, of the patched RTL (sign-off) | 100% lines, 99.6% branches, 276 of 277 (sign-off) | same | same |
+| mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 17 of 20 (85%), 5 survivors (sign-off) | 28 of 30 (93.3%), 17 of 20 (85%), 5 survivors (sign-off) | 28 of 30 (93.3%), 17 of 20 (85%), 5 survivors (sign-off) | same | same |
+| cells | about 58,500 synthesized and 65,100 placed (specification, section Size) | 58,085 synthesized, 64,911 placed, at most 65,500 (sign-off goal) | 66,807 placed, none added, removed, moved or resized (sign-off goals) | 58,816 synthesized, 66,807 placed (sign-off) | 58,816, 66,246 | 58,816, 66,388 |
+| Liberty views at SS, TT, FF | port timing within 10 ps of the block | 5.3 / 3.6 / 3.1 ps (own check) | 5.6 / 4.9 / 5.8 ps (own check) | 5.6 / 4.9 / 5.8 ps (own check) | 5.7 / 5.3 / 6.2 ps | 6.6 / 5.1 / 4.5 ps |
+| ring hop between abutted instances | | hold +62.1 ps at FF; flat timing within 3.0 ps (own check) | hold +79.6 ps at FF; flat timing within 7.5 ps (own check) | hold +79.7 ps, setup +4.65 ns at FF; flat timing within 7.5 ps (own check) | +69.2 ps | +75.7 ps |
+| power (workload, SS libraries) | at most 28.0 mW (release 1.4) | 23.3 mW (sign-off goal) | 34.9 mW (sign-off) | 34.9 mW (sign-off) | 35.1 mW | 34.6 mW |
+| cell area | at most 8,950 um2 (release 1.4) | 8,912.8 um2 (sign-off goal) | 9,111.3 um2 | 9,111.3 um2 | | |
+| standard-cell leakage at SS | at most 60% of release 1.3's 0.995 mW (release 1.4) | 0.536 mW, 53.9% (own check on sign-off's instance table) | 0.995 mW (r22) | | | |
+| power in the streaming window | below release 1.3's 42.13 mW (release 1.4) | 37.48 mW (own check on sign-off's window run) | 42.13 mW (r22) | | | |
+| abstract and pin order (1.4) | release 1.3's, byte for byte | equal (sign-off rebuilt check) | | | | |
 
 The `cells` figure of the locked limits, 100,000, is a ceiling rather than
 the planned size. Sign-off's size check holds the synthesized cells to at
@@ -64,26 +73,35 @@ synthesis settings alone move the count by half.
 
 ## Status
 
-- Release 1.3 is commit `0297a61`, signed off by run r19: `make
-  RELEASE=1_3 signoff` with the release bars (`signoff run --release`) from
-  a clean checkout with the lock in place rebuilt release 1.2's database,
-  found it equal to r15's, ran the change and gave SIGNOFF PASS, with the
-  lock, frozen (no cell added, removed, moved or resized; M7 to M9 and V6
-  to V8 unchanged), goals, record and rebuilt checks passing, and every own
-  check passed with its self-test failing its broken input
-  (runs/r19_release_1_3.rst, doc/release_notes.rst).
-- From the same commit, run r20 signed off release 1.2 (SIGNOFF PASS, every
-  view equal to r15's) and run r21 rebuilt releases 1.1 and 1.0 to the
-  views of r12 and r10.
-- Closed in 1.3: the missing guard on the command queue, as a metal-only
-  change, with the design review's findings on it (J1 to J5): the repeaters
-  on the way to the east edge, the start check against release 1.2's
-  SHA-256, the spare check with the spare map, the new crossing, and the
-  narrowed pending list of the lock.
+- Release 1.4 is commit `7e3c186`, signed off by run r24: `make
+  RELEASE=1_4 signoff` with the release bars (`signoff run --release`)
+  from a clean checkout with the lock in place gave SIGNOFF PASS, with the
+  lock, goals (power at most 28.0 mW, at most 65,500 placed cells and
+  8,950 um2 of cell area), record and rebuilt checks passing (the abstract
+  and pin order equal to release 1.3's), and every own check passed with
+  its self-test failing its broken input (runs/r24_release_1_4.rst,
+  doc/release_notes.rst).
+- From the same commit, run r26 signed off release 1.2 with every view
+  equal to r15's, and run r27 rebuilt releases 1.1 and 1.0 to the views of
+  r12 and r10. Run r25 signed off release 1.3 (release 1.2 rebuilt and
+  held to r15's SHA-256 first) with every view equal to r19's at
+  `d60770f`, whose only code difference to the release commit is a setting
+  that release 1.3 reads with the same value (runs/r25_release_1_3_at_1_4.rst).
+- Closed in 1.4: the power and area recovery and the design review's
+  findings on its plan (K1 to K4): the macro gates on a strong gate cell,
+  each driving its pin alone and balanced with the flops; every step that
+  differs in stages and settings of release 1.4's own, so that the earlier
+  releases rebuild; the clock network kept out of the threshold-voltage
+  stage; the leakage baseline from the standard cells alone. G3 is closed
+  in release 1.4, whose chains are stitched on the final placement.
 - Open or weak:
-  - G3: scan chains are stitched on a trial placement and not reordered on
-    the final one, which costs hold buffers between lanes. It is left for
-    the release after 1.3.
+  - The scan class of hold buffers fell from 2,600 to 994 but did not
+    vanish, since hops between neighbours get their hold from cells alone
+    where they cross leaves of the tree. The repair on the global route
+    strings about 20 hold cells onto each end that it takes.
+  - Release 1.4's setup at SS (+23.9 ps) and hold at FF (+9.9 ps) are
+    smaller than release 1.3's, since the threshold-voltage stage spends
+    slack down to its floors.
   - The guard's tests time a ninth command against a swap that leaves the
     queue, not against a build that finishes, and rest on the interface
     note's statement of the cycle in which an idle swap acts
@@ -94,10 +112,9 @@ synthesis settings alone move the count by half.
     built only to rebuild release 1.1.
   - The 1.0 outline fails the grid check and the trial chip route on one
     track pattern, as G1 states; it is built only to rebuild release 1.0.
-  - The worst static drop, 1.05% on VDD, is still at the group buffer.
   - The macros are timed from their typical-only views with a 10% derate,
-    so every figure that passes through a macro, the worst hold path at FF
-    among them, is an estimate.
+    so every figure that passes through a macro, the gates' enables among
+    them, is an estimate.
   - The sign-off DRC deck checks a draw of the die's windows each run. The
     kit has no antenna rules.
   - Five mutants survive sign-off's draw, and a draw with another seed
@@ -107,22 +124,29 @@ synthesis settings alone move the count by half.
 
 The documents are in doc/: the specification, the interface note (ports,
 formats, ring, resets), the design review, the integration notes and the
-release notes. The views that the chip reads as text are in handoff/1_3,
-and those of releases 1.2, 1.1 and 1.0 in handoff/1_2, handoff/1_1 and
-handoff/1_0. The RTL of release 1.2 is in rtl/, the C reference model in
-model/, the testbench and its runs in tb/, the test cases in tests/cases/,
-release 1.3's patches of them and its spare map in eco/, constraints by
-mode in constraints/, the layout flow in flow/, the project's own checks in
-scripts/, and the run records in runs/.
+release notes. The views that the chip reads as text are in handoff/1_4,
+and those of releases 1.3, 1.2, 1.1 and 1.0 in handoff/1_3, handoff/1_2,
+handoff/1_1 and handoff/1_0. The RTL of release 1.2 is in rtl/, the C
+reference model in model/, the testbench and its runs in tb/, the test
+cases in tests/cases/, the patches of releases 1.3 and 1.4 and release
+1.3's spare map in eco/, constraints by mode in constraints/, the layout
+flow in flow/ (release 1.4's own stages in flow/release_1_4/), the
+project's own checks in scripts/, and the run records in runs/.
 
 The project needs the installed sign-off command `signoff`, and the
 synthesis, layout, simulation and equivalence tools named in tools/README.rst
 (tools/ holds everything that is specific to them), with OpenROAD, KLayout,
 Verilator and the ASAP7 platform of OpenROAD-flow-scripts.
 
-Every target takes `RELEASE=1_3` or an outline, `OUTLINE=1_2` (the
-default), `OUTLINE=1_1` or `OUTLINE=1_0`, and builds in `build/RELEASE` or
-`build/OUTLINE`. `make RELEASE=1_3 signoff` rebuilds release 1.2's database
+Every target takes `RELEASE=1_4`, `RELEASE=1_3` or an outline,
+`OUTLINE=1_2` (the default), `OUTLINE=1_1` or `OUTLINE=1_0`, and builds in
+`build/RELEASE` or `build/OUTLINE`. `make RELEASE=1_4 signoff` applies the
+guard's and the gates' patches to a copy of the RTL and testbench in
+build/1_4, synthesizes it, runs the layout with release 1.4's own stages,
+signs it off with its own configuration
+(signoff/release_1_4/trellis_optimizer.toml), runs the own checks and, for
+the recovery check, the power check over the streaming window
+(signoff/release_1_4/streaming.toml). `make RELEASE=1_3 signoff` rebuilds release 1.2's database
 in build/1_2, stops unless it has release 1.2's SHA-256, applies the
 patches of eco/ to a copy of the RTL and testbench, runs the change and
 signs off release 1.3 with its own configuration
@@ -131,9 +155,9 @@ signs off release 1.3 with its own configuration
 
 | Command | What it does |
 |---|---|---|---|---|---|
-| `make ci` | the test command: lint, the model's check, `signoff run --only lock,design,bench,coverage,mutants` of release 1.2 and of release 1.3's patched copy, lint of the patched RTL, synthesis, the flow through placement, equivalence of the placed netlist, early sign-off on the placed DEF, and the floorplan check of the 1.2 outline, then the flow through placement and the floorplan check of the 1.0 outline |
+| `make ci` | the test command: lint, the model's check, `signoff run --only lock,design,bench,coverage,mutants` of release 1.2 and of the patched copies of releases 1.3 and 1.4, lint of the patched RTL, synthesis, the flow through placement, equivalence of the placed netlist, early sign-off on the placed DEF, and the floorplan check of the 1.2 outline, then the flow through placement and the floorplan check of the 1.0 outline |
 | `make signoff` | every stage from synthesis to GDS and the hand-off views, the whole `signoff run`, and the project's own checks |
-| `make checks` | the project's own checks (four-state reset simulation, SLVT share, clock insertion and skew, M7, abutment, Liberty views, scan shift, crossing spread, timing excerpts, LEF abstract, trial chip route, ring hop, flat timing of two instances, the floorplan check, the track grid and seams of four copies, for the 1.2 and 1.1 outlines the spare cells, held to the spare map in release 1.3, and in release 1.3 the check of its start against release 1.2's SHA-256) |
+| `make checks` | the project's own checks (four-state reset simulation, SLVT share, clock insertion and skew, M7, abutment, Liberty views, scan shift, crossing spread, timing excerpts, LEF abstract, trial chip route, ring hop, flat timing of two instances, the floorplan check, the track grid and seams of four copies, for the 1.2 and 1.1 outlines the spare cells, held to the spare map in release 1.3, in release 1.3 the check of its start against release 1.2's SHA-256, and in release 1.4 the recovery check of leakage and window power) |
 | `make checks-selftest` | each own check on a broken input, which it must fail |
 | `make handoff` | GDS, LEF abstract, early and late Liberty at SS, TT and FF, netlist, DEF, SPEF, SDC of each mode (and flat at each corner), pin-order file, in build/OUTLINE/handoff |
 | `make handoff-commit` | copies the LEF, Liberty and pin-order views of a new build into handoff/OUTLINE, which sign-off holds equal to each rebuild |
