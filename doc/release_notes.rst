@@ -125,6 +125,9 @@ Open or weak
 - The repair on the global route strings about 20 hold cells onto each end
   that it takes, against about one behind the tree, and a higher margin
   behind the tree made the total worse (run r23).
+- The explicit sizing-down step before routing saves nothing and is taken
+  back by the repair itself. The setup repair before it already sizes
+  cells for area, 884 of them down (run r23).
 - Setup at SS is +23.9 ps and hold at FF +9.9 ps, less than release 1.3's,
   because the threshold-voltage stage spends slack down to its floors.
 - The macro figures, the gates' enables among them, rest on typical-only

@@ -279,6 +279,24 @@ build/1_4/handoff:
    23c6f854164ae3de62b06c3ec85253c06217d206b43ee57f522219b2f43280d3  trellis_optimizer_tt.spef
    4b84626430cd1b48efd2f5c17be18485cbd40de4bccdf02c3117f2f4ac1d184d  trellis_optimizer_tt_early.lib
 
+Sizing down before routing
+--------------------------
+
+The tree stage's own power recovery (repair with all spare slack given to
+power and area, thresholds left out) was taken back every time, on each
+layout of this record:
+
+.. code-block:: text
+
+   [INFO RSZ-9930] The repair is taken back (WNS 30.438, TNS 0.0, area +0.0%): it saved no area, or it cost slack.
+
+The setup repair just before it already sizes every cell for slack and
+area together, and resized 884 cells down in this run
+(``Resized 21156 instances: 2057 up, 0 up match, 884 down, 18215 VT``).
+So the sizing down before routing is that of the setup repair, and the
+separate recovery step adds nothing here. It stays in the stage, and its
+log line is kept as the record of it.
+
 Not checked
 -----------
 

@@ -99,6 +99,8 @@ synthesis settings alone move the count by half.
     vanish, since hops between neighbours get their hold from cells alone
     where they cross leaves of the tree. The repair on the global route
     strings about 20 hold cells onto each end that it takes.
+  - The explicit sizing-down step before routing saves nothing, since the
+    setup repair before it already sizes cells for area (run r23).
   - Release 1.4's setup at SS (+23.9 ps) and hold at FF (+9.9 ps) are
     smaller than release 1.3's, since the threshold-voltage stage spends
     slack down to its floors.
