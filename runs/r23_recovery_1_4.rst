@@ -283,19 +283,13 @@ Sizing down before routing
 --------------------------
 
 The tree stage's own power recovery (repair with all spare slack given to
-power and area, thresholds left out) was taken back every time, on each
-layout of this record:
-
-.. code-block:: text
-
-   [INFO RSZ-9930] The repair is taken back (WNS 30.438, TNS 0.0, area +0.0%): it saved no area, or it cost slack.
-
-The setup repair just before it already sizes every cell for slack and
-area together, and resized 884 cells down in this run
-(``Resized 21156 instances: 2057 up, 0 up match, 884 down, 18215 VT``).
+power and area, thresholds left out) was taken back by the repair itself on
+each layout of this record, with no area saved and setup at 30.4 ps. The
+setup repair just before it already sizes every cell for slack and area
+together, and sized 884 cells down in this run, among 21,156 resized (the
+router's log lines are in tools/README.rst, section Release 1.4's stages).
 So the sizing down before routing is that of the setup repair, and the
-separate recovery step adds nothing here. It stays in the stage, and its
-log line is kept as the record of it.
+separate recovery step adds nothing here. It stays in the stage.
 
 Not checked
 -----------
