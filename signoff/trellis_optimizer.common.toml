@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/trellis_optimizer_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/trellis_optimizer_shift.sdc"]
-
 # MACROS
 [[macro]]
 name = "fakeregfile_64x64"
