@@ -13,10 +13,12 @@ endif
 # PATCHED RELEASES
 # Release 1.3 changes only the metal of release 1.2's routed database, and
 # release 1.4 is a new layout of release 1.3's function with the macros'
-# clocks gated. Both build on the 1.2 outline in build/RELEASE, from a copy
-# of the RTL and testbench to which the patches of eco/ are applied.
+# clocks gated. Release 1.5 is release 1.4's function at a core clock of
+# 1.000 ns, with constraints and layout stages of its own. All build on the
+# 1.2 outline in build/RELEASE, from a copy of the RTL and testbench to which
+# the patches of eco/ are applied.
 ECO_RELEASES := 1_3
-LAYOUT_RELEASES := 1_4
+LAYOUT_RELEASES := 1_4 1_5
 RELEASE ?= $(OUTLINE)
 ifneq ($(filter $(RELEASE),$(ECO_RELEASES) $(LAYOUT_RELEASES)),)
 ifneq ($(OUTLINE),1_2)
@@ -35,6 +37,8 @@ endif
 BUILD := build/$(RELEASE)
 ifdef ECO_RELEASE
 SIGNOFF_CONFIG := signoff/eco_$(ECO_RELEASE)/$(TOP).toml
+else ifeq ($(STAGE_RELEASE),1_5)
+SIGNOFF_CONFIG := signoff/release_1_5/$(TOP).grade_1000.toml
 else ifdef STAGE_RELEASE
 SIGNOFF_CONFIG := signoff/release_$(STAGE_RELEASE)/$(TOP).toml
 else
@@ -57,8 +61,19 @@ BENCH_FILES := $(call design_field,d["bench"]["files"])
 SIM_RUNS := tb/runs.txt
 XPROP_BENCH := tb/xprop_tb.sv
 TOP_RTL := rtl/$(TOP).sv
-FUNC_SDC := constraints/$(TOP)_func.sdc
-SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+# CONSTRAINTS
+# Release 1.5 has its own, with the core clock at 1.000 ns. The core period
+# is read from the functional constraints, for the checks that follow it.
+ifeq ($(RELEASE),1_5)
+SDC_DIR := constraints/release_1_5
+else
+SDC_DIR := constraints
+endif
+FUNC_SDC := $(SDC_DIR)/$(TOP)_func.sdc
+SDC_FILES := $(sort $(wildcard $(SDC_DIR)/*.sdc))
+CORE_PERIOD_PS := $(shell sed -n 's/^create_clock -name clk -period \([0-9.]*\) .*/\1/p' $(FUNC_SDC))
+CORE_PERIOD_NS := $(shell awk 'BEGIN {printf "%g", $(or $(CORE_PERIOD_PS),0) / 1000}')
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 LAYOUT_DIR := $(BUILD)/layout
@@ -82,7 +97,7 @@ include scripts/abstract.mk
 include scripts/array.mk
 include scripts/grid.mk
 include scripts/spares.mk
-ifdef STAGE_RELEASE
+ifeq ($(STAGE_RELEASE),1_4)
 include scripts/recovery.mk
 endif
 
@@ -96,7 +111,7 @@ endif
 ifdef ECO_RELEASE
 CHECKS += check-start
 endif
-ifdef STAGE_RELEASE
+ifeq ($(STAGE_RELEASE),1_4)
 CHECKS += check-recovery
 endif
 
@@ -133,12 +148,13 @@ $(SIM_DIR)/files.f: FORCE
 # when the simulator exits cleanly and the bench ends on BENCH PASS.
 sim: $(SIM_DIR)/files.f $(RTL_FILES) $(BENCH_FILES) $(SIM_RUNS)
 	@test -f $(SIM_RUNS) || { echo "sim: $(SIM_RUNS) is missing"; exit 1; }
+	@test -n "$(CORE_PERIOD_PS)" || { echo "sim: no core clock period in $(FUNC_SDC)"; exit 1; }
 	@failed=0; \
 	while read -r plusargs; do \
 		case "$$plusargs" in ''|'#'*) continue;; esac; \
 		name=$$(echo "$$plusargs" | sed -e 's/+//g' -e 's/ /,/g'); \
 		log=$(SIM_DIR)/$$name.log; \
-		if $(call sim_command,$(SIM_DIR)/files.f,$(BENCH_TOP),$$plusargs +period_ns=1.111) > $$log 2>&1 \
+		if $(call sim_command,$(SIM_DIR)/files.f,$(BENCH_TOP),$$plusargs +period_ns=$(CORE_PERIOD_NS)) > $$log 2>&1 \
 			&& tail -1 $$log | grep -q '^BENCH PASS'; then \
 			echo "PASS $$name"; \
 		else \
@@ -227,6 +243,7 @@ ci:
 	$(MAKE) --no-print-directory ci-bench
 	$(MAKE) --no-print-directory RELEASE=1_3 lint ci-bench
 	$(MAKE) --no-print-directory RELEASE=1_4 lint ci-bench
+	$(MAKE) --no-print-directory RELEASE=1_5 lint ci-bench
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equiv-place

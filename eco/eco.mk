@@ -5,8 +5,13 @@
 # patch that needs fuzz or an offset stops the build.
 ECO_DIR := $(BUILD)/eco
 ECO_PATCHES := eco/guard_rtl.patch eco/guard_tb.patch
-ifeq ($(PATCH_RELEASE),1_4)
+ifneq ($(filter $(PATCH_RELEASE),1_4 1_5),)
 ECO_PATCHES += eco/gate_rtl.patch
+endif
+# Release 1.5's own patches follow the gates'
+RELEASE_1_5_PATCHES :=
+ifeq ($(PATCH_RELEASE),1_5)
+ECO_PATCHES += $(RELEASE_1_5_PATCHES)
 endif
 ECO_SOURCES := design.json $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/runs.txt tests/cases/*))
 ECO_DESIGN := $(ECO_DIR)/design.json
@@ -44,8 +49,10 @@ $(ECO_DIR)/applied: $(ECO_DIR)/inputs.sha
 
 $(RTL_FILES) $(BENCH_FILES) $(SIM_RUNS) $(XPROP_BENCH): $(ECO_DIR)/applied ;
 
-# The copy's design description names the copy's files and runs
-$(ECO_DESIGN): $(ECO_DIR)/applied eco/eco.mk
+# The copy's design description names the copy's files and runs, and gives
+# the core clock the period of the release's constraints
+$(ECO_DESIGN): $(ECO_DIR)/applied eco/eco.mk $(FUNC_SDC)
+	@test -n "$(CORE_PERIOD_PS)" || { echo "eco: no core clock period in $(FUNC_SDC)"; exit 1; }
 	python3 -c 'import json, sys; \
 		prefix = sys.argv[1]; \
 		design = json.load(open("design.json")); \
@@ -55,7 +62,9 @@ $(ECO_DESIGN): $(ECO_DIR)/applied eco/eco.mk
 		design["bench"]["data"] += [prefix + "/" + name for name in design["bench"]["data"]]; \
 		runs = [line.strip() for line in open(prefix + "/tb/runs.txt")]; \
 		design["bench"]["plusargs"] = [line for line in runs if line and not line.startswith("#")]; \
-		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_DIR) $@ "$(ECO_NEW_RTL)"
+		clock = [c for c in design["clocks"] if c["port"] == "clk"][0]; \
+		clock["period_ns"] = clock["target_ns"] = float(sys.argv[4]); \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_DIR) $@ "$(ECO_NEW_RTL)" $(CORE_PERIOD_NS)
 
 .PHONY: eco-copy
 eco-copy: $(ECO_DESIGN)

@@ -1,7 +1,9 @@
 # LAYOUT SETTINGS
 LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= build/synth/trellis_optimizer.v
-LAYOUT_SDC ?= constraints/trellis_optimizer_func.sdc
+SDC_DIR ?= constraints
+SDC_FILES ?= $(sort $(wildcard $(SDC_DIR)/*.sdc))
+LAYOUT_SDC ?= $(SDC_DIR)/trellis_optimizer_func.sdc
 LAYOUT_THREADS ?= 4
 LAYOUT_OUTLINE ?= flow/outline_1_2.tcl
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -9,7 +11,7 @@ OPENROAD ?= openroad
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) \
 	SDC_FILE=$(LAYOUT_SDC) THREADS=$(LAYOUT_THREADS) OUTLINE=$(LAYOUT_OUTLINE)
-LAYOUT_COMMON = flow/setup.tcl $(wildcard constraints/*.sdc)
+LAYOUT_COMMON = flow/setup.tcl $(SDC_FILES)
 
 .PHONY: floorplan pdn scan place layout-congestion layout-picture \
 	check-floorplan check-floorplan-selftest
@@ -127,7 +129,7 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
-	SDC_DIR=constraints THREADS=$(LAYOUT_THREADS)
+	SDC_DIR=$(SDC_DIR) THREADS=$(LAYOUT_THREADS)
 
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/trellis_optimizer,.gds .lef .v .def .pins) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/trellis_optimizer_$(corner).lib \
@@ -194,7 +196,7 @@ $(HANDOFF_DIR)/trellis_optimizer_%.spef: flow/views.tcl $(LAYOUT_DIR)/final.odb
 		|| { tail -20 $(HANDOFF_DIR)/spef_$*.log; exit 1; }
 
 define mode_sdc
-$(HANDOFF_DIR)/trellis_optimizer_$(1)_$(2).sdc: $(HANDOFF_DIR)/trellis_optimizer_$(2).spef $(wildcard constraints/*.sdc)
+$(HANDOFF_DIR)/trellis_optimizer_$(1)_$(2).sdc: $(HANDOFF_DIR)/trellis_optimizer_$(2).spef $(SDC_FILES)
 	$$(HANDOFF_ENV) VIEW_CORNER=$(2) VIEW_MODE=$(1) $$(PNR) -exit -no_init flow/views.tcl > $(HANDOFF_DIR)/sdc_$(1)_$(2).log 2>&1 \
 		|| { tail -20 $(HANDOFF_DIR)/sdc_$(1)_$(2).log; exit 1; }
 endef

@@ -155,9 +155,10 @@ check-abutment-selftest: $(PLACED_DEF)
 VIEW_SDC_DIR := $(CHECKS_DIR)/views_sdc
 VIEW_SDC := $(VIEW_SDC_DIR)/$(notdir $(FUNC_SDC))
 BLOCK_TIMING = $(CHECK_ENV) VIEW_SDC=$(VIEW_SDC) WRAPPER=$(VIEWS_DIR)/wrapper.v
-SCAN_ENABLE_BUDGET = set_input_delay 0 -clock clk [get_ports scan_en]\nset_input_delay 0 -clock ring_clk -add_delay [get_ports scan_en]\nset_max_delay 1111 -from [get_ports scan_en]
+SCAN_ENABLE_BUDGET = set_input_delay 0 -clock clk [get_ports scan_en]\nset_input_delay 0 -clock ring_clk -add_delay [get_ports scan_en]\nset_max_delay $(CORE_PERIOD_PS) -from [get_ports scan_en]
 
 $(VIEW_SDC): $(SDC_FILES) scripts/checks.mk
+	@test -n "$(CORE_PERIOD_PS)" || { echo "views: no core clock period in $(FUNC_SDC)"; exit 1; }
 	@mkdir -p $(@D)
 	for file in $(SDC_FILES); do sed '/^\s*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 	sed -i 's/^set_case_analysis 0 \[get_ports scan_en\]$$/$(SCAN_ENABLE_BUDGET)/' $@
@@ -261,28 +262,38 @@ check-scan-selftest: $(SCAN_DIR)/cells.f $(PLACED_DEF)
 # CROSSING SPREAD
 # The functional constraints bound each Gray pointer bit and handshake toggle
 # to half a core period, and the arrivals of one pointer's bits must spread
-# over less than that.
+# over less than that. The bound is read from the release's constraints.
 SPREAD_DIR := $(CHECKS_DIR)/spread
-SPREAD = $(CHECK_ENV) CHECK_DEF=$(ROUTED_DEF) SPREAD_BOUND_PS=555 \
+SPREAD_SDC ?= $(FUNC_SDC)
+SPREAD_BOUND_PS = $(shell sed -n 's/^set_max_delay \([0-9.]*\) -from \[get_cells u_ring_bridge\.u_fifo\.read_gray_q\*\].*/\1/p' $(SPREAD_SDC))
+SPREAD = $(CHECK_ENV) CHECK_DEF=$(ROUTED_DEF) SPREAD_BOUND_PS=$(SPREAD_BOUND_PS) \
 	$(PNR) -exit -no_init scripts/crossing_spread.tcl
 
 check-spread:
 	@test -f $(ROUTED_DEF) || { echo "check-spread: no routed DEF at $(ROUTED_DEF)"; exit 1; }
+	@test -n "$(SPREAD_BOUND_PS)" || { echo "FAIL check-spread: no bound on the read pointer's Gray bits in $(SPREAD_SDC)"; exit 1; }
 	@mkdir -p $(SPREAD_DIR)
 	@failed=0; \
 	for corner in $(CHECK_CORNERS); do \
-		CHECK_CORNER=$$corner CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_$$corner.spef CHECK_SDC=$(FUNC_SDC) $(SPREAD) > $(SPREAD_DIR)/$$corner.log 2>&1 || failed=1; \
+		CHECK_CORNER=$$corner CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_$$corner.spef CHECK_SDC=$(SPREAD_SDC) $(SPREAD) > $(SPREAD_DIR)/$$corner.log 2>&1 || failed=1; \
 		grep -h "^PASS\|^FAIL\|^FIGURE" $(SPREAD_DIR)/$$corner.log || { tail -5 $(SPREAD_DIR)/$$corner.log; failed=1; }; \
 	done; \
 	test $$failed -eq 0
 
-# The same layout at TT with a heavy load on one read pointer bit
+# The same layout at TT with a heavy load on one read pointer bit, and the
+# check on constraints without the bound that it reads
 check-spread-selftest:
 	@mkdir -p $(SPREAD_DIR)/selftest
 	sed '$$a set_load 300 [get_nets -of_objects [get_pins {u_ring_bridge.u_fifo.read_gray_q[1]*/QN}]]' \
 		$(FUNC_SDC) > $(SPREAD_DIR)/selftest/slow_bit.sdc
 	sed -i 's|\[file dirname \[info script\]\]|$(abspath $(dir $(FUNC_SDC)))|' $(SPREAD_DIR)/selftest/slow_bit.sdc
 	$(call expect_failure,CHECK_CORNER=tt CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_tt.spef CHECK_SDC=$(SPREAD_DIR)/selftest/slow_bit.sdc $(SPREAD),$(SPREAD_DIR)/selftest/spread.log)
+	sed '/^set_max_delay [0-9.]* -from \[get_cells u_ring_bridge\.u_fifo\.read_gray_q\*\]/d' $(SPREAD_SDC) > $(SPREAD_DIR)/selftest/no_bound.sdc
+	@if $(MAKE) --no-print-directory check-spread SPREAD_SDC=$(SPREAD_DIR)/selftest/no_bound.sdc > $(SPREAD_DIR)/selftest/no_bound.log 2>&1; then \
+		echo "$@: the check passed constraints without the Gray pointer bound"; exit 1; \
+	fi
+	@grep "^FAIL check-spread: no bound" $(SPREAD_DIR)/selftest/no_bound.log \
+		|| { echo "$@: no FAIL line for the missing bound (see $(SPREAD_DIR)/selftest/no_bound.log)"; exit 1; }
 
 # TIMING EXCERPTS
 # Worst endpoints and paths by mode, and scan_en's slack in shift mode, read
