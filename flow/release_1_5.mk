@@ -43,7 +43,7 @@ $(LAYOUT_DIR)/cts.odb: $(STAGE_DIR)/cts.tcl $(LAYOUT_DIR)/stitch.odb $(STAGE_COM
 	$(LAYOUT_ENV) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) -exit -no_init $(STAGE_DIR)/cts.tcl > $(LAYOUT_DIR)/cts.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/cts.log; exit 1; }
 
-$(LAYOUT_DIR)/groute.odb: $(STAGE_DIR)/groute.tcl $(LAYOUT_DIR)/cts.odb $(STAGE_COMMON)
+$(LAYOUT_DIR)/groute.odb: $(STAGE_DIR)/groute.tcl scripts/path_classes.tcl $(LAYOUT_DIR)/cts.odb $(STAGE_COMMON)
 	$(call stage_command,$(STAGE_DIR)/groute.tcl,groute)
 
 $(LAYOUT_DIR)/route.odb: $(STAGE_DIR)/route.tcl $(LAYOUT_DIR)/groute.odb $(STAGE_COMMON)
