@@ -9,7 +9,7 @@ ifneq ($(filter $(PATCH_RELEASE),1_4 1_5),)
 ECO_PATCHES += eco/gate_rtl.patch
 endif
 # Release 1.5's own patches follow the gates'
-RELEASE_1_5_PATCHES :=
+RELEASE_1_5_PATCHES := eco/grade_tb.patch
 ifeq ($(PATCH_RELEASE),1_5)
 ECO_PATCHES += $(RELEASE_1_5_PATCHES)
 endif
