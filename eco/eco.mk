@@ -50,7 +50,7 @@ $(ECO_DIR)/applied: $(ECO_DIR)/inputs.sha
 $(RTL_FILES) $(BENCH_FILES) $(SIM_RUNS) $(XPROP_BENCH): $(ECO_DIR)/applied ;
 
 # The copy's design description names the copy's files and runs, and gives
-# the core clock the period of the release's constraints
+# the core clock the period of the release's constraints, which it names
 $(ECO_DESIGN): $(ECO_DIR)/applied eco/eco.mk $(FUNC_SDC)
 	@test -n "$(CORE_PERIOD_PS)" || { echo "eco: no core clock period in $(FUNC_SDC)"; exit 1; }
 	python3 -c 'import json, sys; \
@@ -64,7 +64,8 @@ $(ECO_DESIGN): $(ECO_DIR)/applied eco/eco.mk $(FUNC_SDC)
 		design["bench"]["plusargs"] = [line for line in runs if line and not line.startswith("#")]; \
 		clock = [c for c in design["clocks"] if c["port"] == "clk"][0]; \
 		clock["period_ns"] = clock["target_ns"] = float(sys.argv[4]); \
-		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_DIR) $@ "$(ECO_NEW_RTL)" $(CORE_PERIOD_NS)
+		design["flow"]["sdc"] = [sys.argv[5]]; \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_DIR) $@ "$(ECO_NEW_RTL)" $(CORE_PERIOD_NS) $(FUNC_SDC)
 
 .PHONY: eco-copy
 eco-copy: $(ECO_DESIGN)
