@@ -402,9 +402,11 @@ its result.
      - 49
 
 The rate row of a position reaches the lanes ``trellis_pkg::RATE_ROW_DELAY``
-(6) cycles after its coefficient. The traceback and the output start at fixed
-edges, so the lane pipeline can change length without moving the ports. The
-latency budget follows from the table:
+(6) cycles after its coefficient. The traceback starts on the lane's
+``result_valid``, which follows the last survivor record, and the output
+follows the traceback. The sequencer's ``TRACE_PAD`` (25 less
+``LANE_RESULT_DELAY``) is 0, so no cycle stands between the lane's result and
+the traceback. The latency budget follows from the table:
 
 .. list-table::
    :header-rows: 1
@@ -415,14 +417,16 @@ latency budget follows from the table:
      - 2
    * - first coefficient read
      - 1
-   * - lane pipeline, 8 as written (planned 10, at most 14)
+   * - lane pipeline, 8 stages
      - 8
    * - ACS
      - 16
    * - last survivor write
      - 1
-   * - slack before the traceback (0 at 10 stages)
+   * - lane result and traceback start
      - 2
+   * - traceback pad (``TRACE_PAD``)
+     - 0
    * - first traceback read
      - 1
    * - output beats
@@ -430,8 +434,11 @@ latency budget follows from the table:
    * - total
      - 49
 
-The latency limit is 53, so the lane pipeline may grow to 14 stages, with the
-traceback and the output moved later by the excess over 10.
+A lane stage more raises ``LANE_RESULT_DELAY`` by one and moves the
+traceback and the output one cycle later, so the latency becomes 50. The
+limit of 53 leaves room for four more stages, but the bench holds every
+group to exactly 49 cycles, so every release keeps the 8 stages and a
+timing fix stays inside them.
 
 Lane count
 ~~~~~~~~~~
@@ -1311,6 +1318,104 @@ run r22's, on release 1.3's layout.
 
 The abstract and the pin-order file must equal release 1.3's byte for
 byte, and all 36 spare flip-flops and 128 spare gates stay free.
+
+Release 1.5: a 1,000 MHz speed grade
+------------------------------------
+
+Release 1.5 is release 1.4's function and abstract with ``clk`` at
+1.000 ns. At the ports it is release 1.4 cycle for cycle: the same ports and
+pin order, 18 cycles a block a lane, 49 cycles of latency for every group and
+the same beats in the same cycles. Four instances then take 222 M groups/s
+against 200 M groups/s at 900 MHz. Release 1.4 stays the 900 MHz part.
+
+Clocks and budgets at 1.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 has its own constraints (``constraints/release_1_5``). Setup
+uncertainty is 30 ps, 3% of the period. The port budgets are absolute, as
+the requirements give them, so the block keeps 555 ps for its north inputs
+and 445 ps for its south outputs, both registered at the pins. The bounds
+that follow the core period are derived again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.4
+     - Release 1.5
+     - Reason
+   * - register to register on ``clk``
+     - 1.078 ns
+     - 0.970 ns
+     - the period less the setup uncertainty
+   * - north input to first register
+     - 666 ps
+     - 555 ps
+     - the period less the 445 ps input delay
+   * - last register to south output
+     - 556 ps
+     - 445 ps
+     - the period less the 555 ps output delay
+   * - Gray pointer bits and handshake toggles
+     - 555 ps
+     - 500 ps
+     - half a core period, clock latency counted, so that two pointer steps
+       one core cycle apart reach the synchronizer in order
+   * - FIFO entries, the held status word and the reset inputs
+     - 1.111 ns
+     - 1.000 ns
+     - one core period, clock latency ignored. An entry is sampled at least
+       two destination cycles after the pointer that shows it.
+   * - ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
+     - 445 ps, 555 ps
+     - 445 ps, 555 ps
+     - the budgets of the core stream ports, absolute
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - 2.25 ns
+     - 2.25 ns
+     - the ring ports' budget, on ``ring_clk``
+   * - ``scan_en`` in shift mode
+     - 5 ns of 10 ns
+     - 5 ns of 10 ns
+     - the scan clock does not change with the core clock
+   * - ``scan_en`` in the Liberty views
+     - 1.111 ns
+     - 1.000 ns
+     - one core period, where the view cannot leave latency out
+
+The crossing spread check reads its bound from the functional constraints,
+so release 1.5's spreads are held to 500 ps. The ring runs at exactly five
+core cycles a ring cycle instead of 4.5, so the FIFO still cannot fill, and
+the reset synchronizers take the same edge counts.
+
+Closure at 1.000 ns
+~~~~~~~~~~~~~~~~~~~
+
+The plan expected the quantizer and distortion stages to start 70 to 78 ps
+short, from release 1.4's slack at 900 MHz. That figure is release 1.4's
+netlist, synthesized to 1.111 ns. Run r28 synthesized the same RTL to
+1.000 ns with SLVT allowed up to 35% and laid it out through the global
+route with no failing class (+13.8 ps at SS, 29.1% SLVT), so release 1.5
+has no RTL change and no retiming patch. The lane keeps its 8 stages, and
+the latency table above holds unchanged.
+
+Layout of release 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+Every stage that differs from release 1.4's is one that only the 1.5 build
+reads (``flow/release_1_5.mk`` and ``flow/release_1_5/``), so releases 1.0
+to 1.4 rebuild to their SHA-256. Release 1.5 reads release 1.4's pin,
+scan, stitch and finish stages unchanged.
+
+- The tree stage has no sizing-down step. In release 1.4 that step was
+  taken back by the repair after it and saved nothing.
+- The global route and its repair are a stage of their own, which saves its
+  database and reports setup slack by path class and SLVT cells by cone.
+  The detailed route stage routes that database again with the same
+  settings.
+- Hold repair aims at 10 ps, as in release 1.4.
+- The threshold-voltage stage after routing keeps 20 ps of setup at SS and
+  5 ps of hold at FF and SS.
 
 Timing budgets
 --------------
