@@ -6,6 +6,7 @@ SDC_FILES ?= $(sort $(wildcard $(SDC_DIR)/*.sdc))
 LAYOUT_SDC ?= $(SDC_DIR)/trellis_optimizer_func.sdc
 LAYOUT_THREADS ?= 4
 LAYOUT_OUTLINE ?= flow/outline_1_2.tcl
+PLACE_SCRIPT ?= flow/place.tcl
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 
@@ -41,8 +42,8 @@ $(LAYOUT_DIR)/scan.odb: flow/scan.tcl flow/spares.tcl $(LAYOUT_DIR)/pdn.odb $(LA
 	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/scan.tcl > $(LAYOUT_DIR)/scan.log 2>&1 || { tail -20 $(LAYOUT_DIR)/scan.log; exit 1; }
 endif
 
-$(LAYOUT_DIR)/place.odb: flow/place.tcl $(LAYOUT_DIR)/scan.odb $(LAYOUT_COMMON)
-	$(LAYOUT_ENV) $(PNR) -exit -no_init flow/place.tcl > $(LAYOUT_DIR)/place.log 2>&1 || { tail -20 $(LAYOUT_DIR)/place.log; exit 1; }
+$(LAYOUT_DIR)/place.odb: $(PLACE_SCRIPT) $(LAYOUT_DIR)/scan.odb $(LAYOUT_COMMON)
+	$(LAYOUT_ENV) $(PNR) -exit -no_init $(PLACE_SCRIPT) > $(LAYOUT_DIR)/place.log 2>&1 || { tail -20 $(LAYOUT_DIR)/place.log; exit 1; }
 endif
 
 # Global routing once after placement, to judge congestion

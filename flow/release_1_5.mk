@@ -4,11 +4,13 @@
 # 1.3's places, flops swapped without chains, spare cells at release 1.2's
 # places, chains stitched on the final placement, fill and extraction) and
 # has its own settings, tree, global route, detailed route and
-# threshold-voltage stages. Releases 1.0 to 1.4 read none of this folder.
+# threshold-voltage stages, and a placement stage that keeps each lane on its
+# spare cluster. Releases 1.0 to 1.4 read none of this folder.
 STAGE_DIR := flow/release_1_5
 SHARED_STAGE_DIR := flow/release_1_4
 STAGE_COMMON := $(LAYOUT_COMMON) $(STAGE_DIR)/settings.tcl
 VT_SCRIPT ?= $(STAGE_DIR)/vt.tcl
+PLACE_SCRIPT := $(STAGE_DIR)/place.tcl
 FLOORPLAN_PLACED_DEF := $(LAYOUT_DIR)/final.def
 FLOORPLAN_SCAN_ENV := CHECK_CHAINS=0
 
