@@ -27,3 +27,4 @@ r25_release_1_3_at_1_4,2026-12-26,d60770f,release sign-off,0.037,0.000,0.016,0,0
 r26_release_1_2_at_1_4,2026-12-26,7e3c186,release sign-off,0.037,0.000,0.016,0,0,13882,66807,release 1.2 rebuilt from release 1.4's commit; sign-off with the release bars passed; every own check passed; every view equal to r15's
 r27_releases_1_1_1_0_at_1_4,2026-12-26,7e3c186,hand-off views,,,,,,,,releases 1.1 and 1.0 rebuilt to their views from release 1.4's commit; all 20 views of each equal to r12's and r10's; sign-off not run
 r28_trial_1_5,2026-12-26,5c09a31,global route,0.014,0.000,0.010,0,,13858,65530,release 1.4's function synthesized to 1.000 ns and laid out through the global route with release 1.5's stages; no class fails and SLVT is 29.1% against 35%; no RTL change needed
+r29_grade_1_5,2026-12-26,9e511e3,whole sign-off,0.025,0.000,0.007,0,0,13799,66075,release 1.5 development run with --record; SIGNOFF PASS at 1.000 ns on the speed grade's limits; power 24.58 mW; every own check passed; a first attempt before 9e511e3 failed only the spare check (lanes off their clusters) and the rebuilt check (views not yet committed)

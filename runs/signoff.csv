@@ -84,3 +84,20 @@ trellis_optimizer-1_4,setup_slack_ns,0.023868
 trellis_optimizer-1_4,synth_cells,58085
 trellis_optimizer-1_4,timed_endpoints,37688
 trellis_optimizer-1_4,wire_length_um,339108
+trellis_optimizer-1_5,bench_group_latency_cycles,49
+trellis_optimizer-1_5,bench_lane_block_cycles,18
+trellis_optimizer-1_5,bench_stream_end_ns,10006
+trellis_optimizer-1_5,bench_stream_start_ns,5634
+trellis_optimizer-1_5,cell_area_um2,9027.98
+trellis_optimizer-1_5,core_area_um2,24499.1
+trellis_optimizer-1_5,die_area_um2,25194.2
+trellis_optimizer-1_5,excepted_endpoints,21950
+trellis_optimizer-1_5,exceptions,12
+trellis_optimizer-1_5,hold_slack_ns,0.00672
+trellis_optimizer-1_5,max_delays_ns,11.5
+trellis_optimizer-1_5,period_ns,1
+trellis_optimizer-1_5,power_mw,24.5832
+trellis_optimizer-1_5,setup_slack_ns,0.025149
+trellis_optimizer-1_5,synth_cells,58571
+trellis_optimizer-1_5,timed_endpoints,37688
+trellis_optimizer-1_5,wire_length_um,352410
