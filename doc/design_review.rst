@@ -629,6 +629,110 @@ G3 is closed in release 1.4, whose chains are stitched on the final
 placement. Releases 1.0 to 1.3 keep their trial-placement chains, since
 they must rebuild as released.
 
+Review of release 1.4
+---------------------
+
+A reader went through the requirements, the plan and what landed for
+release 1.4 (runs r22 to r27, the gates' patch, the 1.4 stages and settings,
+its configuration, the documents, the layout picture and the worst paths by
+mode), with no flow run. K1 to K4 and G3 are closed with their runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix (or reason for none)
+     - Covering test or run
+   * - L1
+     - Release 1.3's run r25 was made at ``d60770f``, one commit before
+       release 1.4's, so it was not a run from the release commit.
+     - low
+     - Every older release's run of the next release is made at that
+       release's commit.
+     - Release 1.5's runs r31 to r34, all at release 1.5's commit.
+   * - L2
+     - The tree stage's sizing-down step is taken back by the repair on
+       every 1.4 layout and saves nothing, yet runs in every build.
+     - low
+     - Release 1.5's own tree stage leaves it out. Release 1.4's stage
+       stays, so that 1.4 rebuilds.
+     - The tree stage's log in runs r29 and r30, which has no such step.
+   * - L3
+     - The README's command table declares six columns in its rule line
+       for a two-column header.
+     - low
+     - Fixed with release 1.5's documents.
+     - The README of release 1.5.
+
+Review of the 1.5 speed-grade plan
+----------------------------------
+
+A reader went through the plan's release 1.5, the proposed grade limits, a
+draft configuration, release 1.4's patches, the locked testbench and the
+guard's test patch, the constraints, the configurations, the own checks and
+runs r09, r12, r15 and r22 to r24, with no flow run. The ACS recursion, the
+crossing spreads against a 500 ps bound, the FIFO at five core cycles a ring
+cycle, the reset lengths, the macro read data and the gates' enables were
+worked and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix (or reason for none)
+     - Covering test or run
+   * - M1
+     - The guard's steps wait for ring edges 4 and then 5 core edges
+       apart. At exactly 1.000 ns against 5 ns every spacing is 5, so the
+       swap run hangs until the watchdog stops it.
+     - high
+     - ``eco/grade_tb.patch``, after the guard's test patch, calibrates on
+       the spacings that occur at the run's clocks and changes no check.
+       An exact ratio covers one ring phase a seed (tb/README.rst).
+     - The swap run failed on the watchdog at 1.000 ns before the patch.
+       The bench's four guard runs, coverage and mutants on 1.5's copy at
+       1.000 ns in runs r29 and r30, and gate simulation in both.
+   * - M2
+     - A draft configuration took the shared modes, whose constraints create
+       ``clk`` at 1.111 ns, and the root design description of release
+       1.2's RTL.
+     - high
+     - ``signoff/release_1_5/trellis_optimizer.grade_1000.toml``, run as
+       ``trellis_optimizer-1_5``, includes the grade limits, the 1.2
+       outline and modes of its own at 1.000 ns, and names 1.5's patched
+       copy.
+     - The lock and sdc checks of runs r29 and r30. The sdc check failed on
+       a copy of the configuration with the 900 MHz modes (run r29).
+   * - M3
+     - A clock plusarg of the testbench's own would fail the bench's clock
+       item and leave the reset sweep on 1.111 ns.
+     - medium
+     - No clock patch. 1.5's copy of the design description gives ``clk``
+       1.000 ns.
+     - The bench's clock item in runs r29 and r30.
+   * - M4
+     - Budgets of 400 and 500 ps would relax the requirements' absolute
+       445 ps and 555 ps.
+     - medium
+     - The grade limits keep 445 ps and 555 ps, and release 1.5's
+       constraints set them.
+     - The sdc check of runs r29 and r30.
+   * - M5
+     - The quantizer and distortion stages start about 70 ps short and no
+       stage can be added, since the traceback pad is zero.
+     - medium
+     - The trial decided it. Synthesized to 1.000 ns, release 1.4's RTL
+       closes through the global route with no failing class at 29.1% SLVT,
+       so release 1.5 has no RTL change. The specification's latency table
+       no longer shows a pad before the traceback.
+     - Run r28, and the SLVT check of runs r29 and r30.
+
 Checked and found sound
 -----------------------
 

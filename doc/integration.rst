@@ -6,18 +6,50 @@ row, abutted west to east. Each instance has its own quantizer stream on the
 north edge and its own token packer stream on the south edge, and the four
 share one register ring that passes through them from west to east. The
 ports and formats are in the interface note, and the pin placement is in the
-specification, section Floorplan. This note describes release 1.4, the one
-to integrate. It is a new layout of release 1.3's function, the
-command-queue guard included, with each macro clock pin behind a clock gate
-of its own. Its abstract and pin-order file are release 1.3's byte for
-byte, so it takes release 1.3's place in a chip without change, with new
-Liberty views and lower power. Figures of release 1.4 name runs r23 and
-r24. Figures that release 1.4 shares with 1.3 and 1.2 (outline, pins,
-grid) name run r14, the whole sign-off of the 1.2 outline, which the
-release run r15 repeated. Release 1.3's change is described below for a
-chip that taped out release 1.2. Releases 1.3, 1.2, 1.1 and 1.0 are kept
-so that they can be rebuilt, and their figures are in their own run
-records (r18 to r21, r14 to r17, r11 to r13, r09 and r10).
+specification, section Floorplan. This note describes releases 1.5 and 1.4, the two parts to integrate:
+release 1.5 runs ``clk`` at 1,000 MHz and release 1.4 at 900 MHz. They
+have the same function, ports, pin order, LEF abstract and cycle behaviour,
+so each is a drop-in for the other, and either takes release 1.3's place in
+a chip without change. Each has its own Liberty views. Release 1.4 is a new
+layout of release 1.3's function, the command-queue guard included, with
+each macro clock pin behind a clock gate of its own, and release 1.5 is its
+function laid out again for 1.000 ns. Figures of release 1.5 name runs r28
+and r29, and those of release 1.4 runs r23 and r24. Figures that release
+1.4 shares with 1.3 and 1.2 (outline, pins, grid) name run r14, the whole
+sign-off of the 1.2 outline, which the release run r15 repeated. Release
+1.3's change is described below for a chip that taped out release 1.2.
+Releases 1.3, 1.2, 1.1 and 1.0 are kept so that they can be rebuilt, and
+their figures are in their own run records (r18 to r21, r14 to r17, r11 to
+r13, r09 and r10).
+
+Release 1.5
+-----------
+
+For the chip, release 1.5 differs from release 1.4 in these ways:
+
+- ``clk`` runs at 1.000 ns, so four instances take 222 M groups/s. Ports,
+  results, cycle counts (18 cycles a block a lane, 49 cycles of latency)
+  and status bits are release 1.4's, and the chip's control stays as it is.
+  ``ring_clk`` stays at 5 ns, now exactly five core cycles.
+- The port budgets are the same absolute numbers: 445 ps of input delay on
+  the north ports and 555 ps of output delay on the south ports, against
+  the mean clock arrival. Inside the block that leaves 555 ps to the first
+  register and 445 ps from the last one.
+- The LEF abstract and the pin-order file in ``handoff/1_5`` equal those of
+  ``handoff/1_3`` and ``handoff/1_4``. The Liberty views in ``handoff/1_5``
+  are 1.5's own and are timed at 1.000 ns. All masks differ from release
+  1.4's.
+- The block takes 24.58 mW on the sign-off workload at SS at 1.000 GHz,
+  against 23.28 mW for release 1.4 at 900 MHz (runs r29 and r23).
+- Setup at SS is +25.1 ps and hold at FF +6.7 ps. The ring hop and the
+  flat timing of abutted instances pass at every corner at 1.000 GHz (own
+  checks), and flat timing reads +8.5 ps for the worst hold of two abutted
+  instances at FF.
+- Clock insertion is 253.1 ps and skew 33.0 ps on ``clk`` at SS, the seven
+  macro clock pins included (own check), against the chip's caps of
+  350 ps and 80 ps.
+- All 36 spare flip-flops and 128 spare gates are free, at release 1.2's
+  places, and each lane lies within 13.5 um of its spare cluster.
 
 Release 1.4
 -----------
@@ -181,7 +213,7 @@ Clocks
 ------
 
 All clock, reset and scan pins enter from the north. ``clk`` runs at
-900 MHz and ``ring_clk`` at 200 MHz, asynchronous to each other. The chip's
+900 MHz (1,000 MHz in release 1.5) and ``ring_clk`` at 200 MHz, asynchronous to each other. The chip's
 clock tree must balance the four ``clk`` pins and the four ``ring_clk`` pins
 of the array to the block's insertion delays, which are measured from the
 clock pin to every sink, macro clock pins included, on the routed block with
@@ -353,6 +385,7 @@ deliver inputs and take outputs within them.
      - both
      - both
      - at most 1.111 ns from the pin to the first synchronizer stage
+       (1.000 ns in release 1.5)
 
 Each input is driven by a BUFx2 and each output loaded with 10 fF in the
 block's timing. Between abutted instances the ring budgets are replaced by

@@ -1,6 +1,109 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 of ``trellis_optimizer`` is the 1,000 MHz speed grade of release
+1.4: the same function, RTL, ports, pin order, abstract and cycle behaviour,
+with ``clk`` at 1.000 ns. It is signed off as ``trellis_optimizer-1_5``
+against the speed grade's limits, which are the base limits with ``clk`` at
+1.000 ns and 30 ps of setup uncertainty. Release 1.4 stays the 900 MHz part.
+The development run r29 gave SIGNOFF PASS, 29 passed, with every own check
+passing.
+
+What changed against 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The core clock is 1.000 ns. Four instances take 222 M groups/s, against
+  200 M groups/s at 900 MHz.
+- No RTL change. The trial r28 synthesized release 1.4's RTL to 1.000 ns
+  and closed it through the global route with no failing path class, so no
+  logic was retimed and the lane keeps its 8 stages.
+- A test patch (``eco/grade_tb.patch``) after the guard's makes the guard's
+  calibration wait for the spacings between ring edges that occur at the
+  run's clocks. At exactly 5:1 the swap run had hung (M1). No check
+  changed, and an exact ratio covers one ring phase a seed.
+- Constraints of its own (``constraints/release_1_5``): the Gray pointer and
+  toggle bound is 500 ps, the FIFO entry and reset bound 1.000 ns, and the
+  port budgets stay 445 ps in and 555 ps out (the specification, section
+  Release 1.5).
+- Layout stages of its own (``flow/release_1_5.mk``,
+  ``flow/release_1_5/``): each lane placed on its spare cluster, no
+  sizing-down step on the tree (L2), a global route stage that reports
+  slack by path class and SLVT by cone.
+- Liberty views are new. Power is 24.58 mW on the workload at 1.000 GHz,
+  against 23.28 mW for release 1.4 at 900 MHz.
+
+Views handed off
+~~~~~~~~~~~~~~~~
+
+The views in handoff/1_5 are those of the 1,000 MHz part. The LEF abstract
+and the pin-order file equal release 1.3's (sign-off's rebuilt check against
+handoff/1_3 in every 1.5 run). ``make RELEASE=1_5 handoff`` builds the rest,
+and the run records give the SHA-256 of every built view.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured in r29
+   * - core clock, setup at SS
+     - 1.000 ns, 30 ps uncertainty
+     - +25.1 ps
+   * - hold, SS / TT / FF
+     - 8 ps uncertainty
+     - +21.4 / +15.6 / +6.7 ps
+   * - power, workload at 1.000 GHz, SS
+     - 28.0 mW
+     - 24.58 mW
+   * - abstract and pin order
+     - release 1.3's, byte for byte
+     - equal
+   * - clock insertion and skew at SS, macro pins included
+     - 350 ps, 80 ps
+     - clk 253.1 and 33.0 ps, ring_clk 209.4 and 9.1 ps
+   * - SLVT share
+     - 35%
+     - 10.0% (29.1% on the trial's global route)
+   * - crossing spread
+     - 500 ps
+     - 91.8 ps
+   * - Liberty views against the block
+     - 10 ps
+     - 5.3 / 4.0 / 3.4 ps
+   * - static IR drop
+     - 3% a rail
+     - 0.64% VDD, 0.45% VSS
+   * - spare cells
+     - all free, each cluster within 25 um of its unit
+     - 36 flops, 128 gates, at most 13.5 um
+   * - lane rate, group latency
+     - 18 cycles, 53 cycles
+     - 18, 49 cycles
+   * - coverage and mutants of the patched RTL at 1.000 ns
+     - 90%; 85% of 30, 70% of 20
+     - 100% lines, 99.6% branches; 93.3%, 85%
+
+Open or weak
+~~~~~~~~~~~~
+
+- Hold at FF is +6.7 ps, less than release 1.4's +9.9 ps. The flow's
+  estimate on the global route was 3.3 ps optimistic at 1.000 ns.
+- The setup repair on the global route ran on a 2.3 ps end and resized
+  25,928 cells, and the hold repair after it added about 360 more cells
+  than in the trial. Standard-cell leakage is 0.809 mW, against 0.536 mW in
+  release 1.4, most of it in the SLVT cells that setup needs at 1.000 ns.
+- The recovery check of release 1.4 (leakage and window power against
+  release 1.3's baseline) is not run on release 1.5, whose goal is the
+  28.0 mW power limit. The streaming-window power was not measured.
+- The macro figures rest on typical-only views, the DRC deck checks a draw
+  of windows, and the guard's tests and mutant draws keep their weak points.
+
 Release 1.4
 -----------
 

@@ -1407,13 +1407,20 @@ reads (``flow/release_1_5.mk`` and ``flow/release_1_5/``), so releases 1.0
 to 1.4 rebuild to their SHA-256. Release 1.5 reads release 1.4's pin,
 scan, stitch and finish stages unchanged.
 
+- The lanes are alike, so placement may put them in any order. Before
+  global placement, each lane's registers and the logic in front of them
+  are moved so that their centroid lies on the lane's spare cluster, which
+  stands at release 1.2's place, and placement starts from there. Without
+  this step the first 1.5 layout put lanes 1 to 3 37 to 65 um from their
+  clusters.
 - The tree stage has no sizing-down step. In release 1.4 that step was
   taken back by the repair after it and saved nothing.
 - The global route and its repair are a stage of their own, which saves its
   database and reports setup slack by path class and SLVT cells by cone.
   The detailed route stage routes that database again with the same
   settings.
-- Hold repair aims at 10 ps, as in release 1.4.
+- Hold repair aims at 10 ps, as in release 1.4. Setup repair on the global
+  route runs where the worst end has less than 10 ps.
 - The threshold-voltage stage after routing keeps 20 ps of setup at SS and
   5 ps of hold at FF and SS.
 
