@@ -9,7 +9,7 @@ crosses the block from west to east. The block, `trellis_optimizer`, is
 hardened in ASAP7 at 900 MHz with six SRAM macros and four lanes, and is
 placed four times side by side in an encoder SoC.
 
-![Routed layout, signal metal M2 to M6](doc/layout.png)
+![Routed layout of release 1.5 (run r29), signal metal M2 to M6](doc/layout.png)
 
 ## Targets and results
 
