@@ -28,3 +28,8 @@ r26_release_1_2_at_1_4,2026-12-26,7e3c186,release sign-off,0.037,0.000,0.016,0,0
 r27_releases_1_1_1_0_at_1_4,2026-12-26,7e3c186,hand-off views,,,,,,,,releases 1.1 and 1.0 rebuilt to their views from release 1.4's commit; all 20 views of each equal to r12's and r10's; sign-off not run
 r28_trial_1_5,2026-12-26,5c09a31,global route,0.014,0.000,0.010,0,,13858,65530,release 1.4's function synthesized to 1.000 ns and laid out through the global route with release 1.5's stages; no class fails and SLVT is 29.1% against 35%; no RTL change needed
 r29_grade_1_5,2026-12-26,9e511e3,whole sign-off,0.025,0.000,0.007,0,0,13799,66075,release 1.5 development run with --record; SIGNOFF PASS at 1.000 ns on the speed grade's limits; power 24.58 mW; every own check passed; a first attempt before 9e511e3 failed only the spare check (lanes off their clusters) and the rebuilt check (views not yet committed)
+r30_release_1_5,2026-12-26,1e72da4,release sign-off,0.025,0.000,0.007,0,0,13799,66075,release 1.5 at 1.000 ns; clean checkout with the lock in place and the release bars; SIGNOFF PASS with goals record and rebuilt passing and the abstract and pin order equal to release 1.3's; every own check and self-test passed; same views as r29
+r31_release_1_4_at_1_5,2026-12-26,1e72da4,release sign-off,0.024,0.000,0.010,0,0,13684,64911,release 1.4 signed off again from release 1.5's commit with the release bars; every own check and self-test passed; every view equal to r23's
+r34_releases_1_1_1_0_at_1_5,2026-12-26,1e72da4,hand-off views,,,,,,,,releases 1.1 and 1.0 rebuilt to their views from release 1.5's commit; all 20 views of each equal to r12's and r10's; sign-off not run
+r32_release_1_3_at_1_5,2026-12-26,1e72da4,release sign-off,0.037,0.000,0.016,0,0,13882,66807,release 1.3 signed off again from release 1.5's commit with the release bars; release 1.2 rebuilt and held to r15's SHA-256; every own check and self-test passed; every view equal to r19's
+r33_release_1_2_at_1_5,2026-12-26,1e72da4,release sign-off,0.037,0.000,0.016,0,0,13882,66807,release 1.2 rebuilt from release 1.5's commit; sign-off with the release bars passed; every own check passed; every view equal to r15's
