@@ -26,7 +26,7 @@ Ports
      - 1
      - north
      -
-     - core clock, 900 MHz
+     - core clock, 900 MHz (1,000 MHz in release 1.5)
    * - ``rst_n``
      - in
      - 1

@@ -9,8 +9,15 @@ Release 1.5 of ``trellis_optimizer`` is the 1,000 MHz speed grade of release
 with ``clk`` at 1.000 ns. It is signed off as ``trellis_optimizer-1_5``
 against the speed grade's limits, which are the base limits with ``clk`` at
 1.000 ns and 30 ps of setup uncertainty. Release 1.4 stays the 900 MHz part.
-The development run r29 gave SIGNOFF PASS, 29 passed, with every own check
-passing.
+Release 1.5 is commit ``1e72da4``. It was signed off by run r30: ``make
+RELEASE=1_5 signoff`` with ``signoff run --release``, from a clean checkout
+with the lock in place and empty build folders. The run gave SIGNOFF PASS
+with the release bars, the lock, goals, record and rebuilt checks passing,
+every own check passed, and each own check failed its broken input in the
+self-tests. Every view that it built equals the development run r29's.
+From the release commit, run r31 signed off release 1.4 with every view
+equal to r23's, runs r32 and r33 signed off releases 1.3 and 1.2 with their
+views, and run r34 rebuilt releases 1.1 and 1.0 to the views of r12 and r10.
 
 What changed against 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -51,7 +58,7 @@ Targets and results
 
    * - Target
      - Limit
-     - Measured in r29
+     - Measured in r29 and r30
    * - core clock, setup at SS
      - 1.000 ns, 30 ps uncertainty
      - +25.1 ps

@@ -9,7 +9,7 @@ and the chosen levels, each block's end-of-block position and its RD cost
 leave south to the token packer. Token probabilities arrive once a frame over
 a register ring that crosses the block from west to east, and a builder turns
 them into a table of token costs. The block runs at 900 MHz in the ASAP7 PDK
-and is placed four times side by side. The ports, the stream and ring
+(1,000 MHz in release 1.5, section Release 1.5) and is placed four times side by side. The ports, the stream and ring
 formats, the commands and the behaviour at reset are in the interface note.
 
 Function
@@ -1429,6 +1429,9 @@ Timing budgets
 
 Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold is also
 checked at FF.
+
+The budgets below are those of releases 1.0 to 1.4. Release 1.5's are in
+its own section.
 
 .. list-table::
    :header-rows: 1

@@ -78,12 +78,19 @@ synthesis settings alone move the count by half.
 
 ## Status
 
-- Release 1.5, the 1,000 MHz speed grade, passed the whole sign-off in its
-  development run r29 (SIGNOFF PASS, 29 passed, `trellis_optimizer-1_5`
-  on the speed grade's limits), with the power goal (24.58 mW against
-  28.0 mW at 1.000 GHz), the abstract and pin order equal to release
-  1.3's, and every own check passing. Its release run and the older
-  releases' runs from its release commit are recorded in runs/ once made.
+- Release 1.5, the 1,000 MHz speed grade, is commit `1e72da4`, signed off
+  by run r30: `make RELEASE=1_5 signoff` with the release bars (`signoff
+  run --release`) from a clean checkout with the lock in place gave SIGNOFF
+  PASS as `trellis_optimizer-1_5` on the speed grade's limits, with the
+  lock, goals (power 24.58 mW against 28.0 mW at 1.000 GHz), record and
+  rebuilt checks passing (the abstract and pin order equal to release
+  1.3's), every own check passing and every self-test failing its broken
+  input. Its views equal those of the development run r29
+  (runs/r30_release_1_5.rst, doc/release_notes.rst).
+- From the same commit, run r31 signed off release 1.4 with the release
+  bars and every view equal to r23's, runs r32 and r33 signed off releases
+  1.3 and 1.2 with their views, and run r34 rebuilt releases 1.1 and 1.0 to
+  the views of r12 and r10.
 - Release 1.4 is commit `7e3c186`, signed off by run r24 with the release
   bars from a clean checkout (runs/r24_release_1_4.rst,
   doc/release_notes.rst). Releases 1.3, 1.2, 1.1 and 1.0 were signed off or
