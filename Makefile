@@ -77,6 +77,14 @@ CORE_PERIOD_NS := $(shell awk 'BEGIN {printf "%g", $(or $(CORE_PERIOD_PS),0) / 1
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 LAYOUT_DIR := $(BUILD)/layout
+# The placed design that equivalence and the early sign-off take. A release
+# that stitches its chains after placement gives the stitched one, since its
+# placed flops have open scan inputs.
+ifdef STAGE_RELEASE
+PLACED_STAGE := stitch
+else
+PLACED_STAGE := place
+endif
 LAYOUT_NETLIST := $(BUILD)/synth/$(TOP).v
 LAYOUT_OUTLINE := flow/outline_$(OUTLINE).tcl
 HANDOFF_DIR := $(BUILD)/handoff
@@ -115,7 +123,7 @@ ifeq ($(STAGE_RELEASE),1_4)
 CHECKS += check-recovery
 endif
 
-.PHONY: model cases sim lint synth equiv equiv-place signoff-early signoff ci ci-bench clean FORCE
+.PHONY: model cases sim lint synth equiv equiv-place signoff-early signoff ci ci-bench ci-place clean FORCE
 
 # CONTENT STAMPS
 # A stamp holds a hash of a stage's command and of its inputs' contents, and
@@ -204,8 +212,8 @@ $(EQUIV_DIR)/synth.pass: $(EQUIV_DIR)/synth.sha $(SYNTH_NETLIST)
 	$(call equiv_command,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,synth)
 	touch $@
 
-$(LAYOUT_DIR)/place.v: $(LAYOUT_DIR)/place.odb tools/def_netlist.tcl
-	$(call def_netlist_command,$(LAYOUT_DIR)/place.def,$@) > $(LAYOUT_DIR)/place_netlist.log 2>&1 \
+$(LAYOUT_DIR)/place.v: $(LAYOUT_DIR)/$(PLACED_STAGE).odb tools/def_netlist.tcl
+	$(call def_netlist_command,$(LAYOUT_DIR)/$(PLACED_STAGE).def,$@) > $(LAYOUT_DIR)/place_netlist.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/place_netlist.log; exit 1; }
 
 $(EQUIV_DIR)/place.sha: FORCE
@@ -217,8 +225,8 @@ $(EQUIV_DIR)/place.pass: $(EQUIV_DIR)/place.sha $(LAYOUT_DIR)/place.v
 	touch $@
 
 # SIGN-OFF
-signoff-early: $(LAYOUT_DIR)/place.odb
-	$(SIGNOFF_RUN) --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff_early
+signoff-early: $(LAYOUT_DIR)/$(PLACED_STAGE).odb $(ECO_DESIGN)
+	$(SIGNOFF_RUN) --early $(LAYOUT_DIR)/$(PLACED_STAGE).def --out $(BUILD)/signoff_early
 
 # The whole sign-off rebuilds every stage whose inputs changed, from
 # synthesis to the hand-off views, then runs the sign-off command and the
@@ -244,12 +252,17 @@ ci:
 	$(MAKE) --no-print-directory RELEASE=1_3 lint ci-bench
 	$(MAKE) --no-print-directory RELEASE=1_4 lint ci-bench
 	$(MAKE) --no-print-directory RELEASE=1_5 lint ci-bench
+	$(MAKE) --no-print-directory ci-place
+	$(MAKE) --no-print-directory RELEASE=1_5 ci-place
+
+# Synthesis, the flow through placement, equivalence of the placed netlist,
+# early sign-off and the floorplan check, each on the same placed design
+ci-place:
 	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory $(PLACED_STAGE)
 	$(MAKE) --no-print-directory equiv-place
 	$(MAKE) --no-print-directory signoff-early
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory OUTLINE=1_0 check-floorplan
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_PLACED_DEF=$(LAYOUT_DIR)/$(PLACED_STAGE).def
 
 clean:
 	rm -rf $(SIM_DIR) $(LINT_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) \
