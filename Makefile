@@ -105,6 +105,9 @@ include scripts/abstract.mk
 include scripts/array.mk
 include scripts/grid.mk
 include scripts/spares.mk
+ifdef STAGE_RELEASE
+include scripts/window.mk
+endif
 ifeq ($(STAGE_RELEASE),1_4)
 include scripts/recovery.mk
 endif

@@ -7,19 +7,10 @@
 RECOVERY_BASELINE_LEAKAGE_MW := 0.995224
 RECOVERY_BASELINE_WINDOW_MW := 42.133
 RECOVERY_DIR := $(CHECKS_DIR)/recovery
-WINDOW_CONFIG := $(dir $(SIGNOFF_CONFIG))streaming.toml
-WINDOW_DIR := $(BUILD)/signoff_window
 CHECK_RECOVERY = python3 scripts/check_recovery.py --baseline-leakage-mw $(RECOVERY_BASELINE_LEAKAGE_MW) \
 	--baseline-window-mw $(RECOVERY_BASELINE_WINDOW_MW)
 
-.PHONY: signoff-window check-recovery check-recovery-selftest
-
-# The power check alone, over the streaming window, on the built layout
-signoff-window: handoff $(ECO_DESIGN)
-	signoff run $(WINDOW_CONFIG) -D outline=$(OUTLINE) --only power --out $(WINDOW_DIR)
-
-$(WINDOW_DIR)/report.json: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(WINDOW_CONFIG) $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory signoff-window
+.PHONY: check-recovery check-recovery-selftest
 
 check-recovery: $(WINDOW_DIR)/report.json
 	@test -f $(SIGNOFF_DIR)/power/instances.tsv || { echo "check-recovery: no instance power table in $(SIGNOFF_DIR)"; exit 1; }
