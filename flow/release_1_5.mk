@@ -58,3 +58,15 @@ $(LAYOUT_DIR)/vt.odb: $(VT_SCRIPT) $(LAYOUT_DIR)/route.odb $(STAGE_COMMON)
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: \
 		$(SHARED_STAGE_DIR)/finish.tcl $(LAYOUT_DIR)/vt.odb $(LAYOUT_COMMON)
 	$(call stage_command,$(SHARED_STAGE_DIR)/finish.tcl,finish)
+
+# MACRO GATES' ENABLES
+# The worst setup path into each macro clock gate's enable, on the database
+# of REPORT_STAGE. The database is read as it stands and not rebuilt.
+REPORT_STAGE ?= groute
+
+.PHONY: gate-enables
+gate-enables:
+	@test -f $(LAYOUT_DIR)/$(REPORT_STAGE).odb || { echo "gate-enables: no $(LAYOUT_DIR)/$(REPORT_STAGE).odb"; exit 1; }
+	$(LAYOUT_ENV) REPORT_STAGE=$(REPORT_STAGE) $(PNR) -exit -no_init scripts/gate_enables.tcl \
+		> $(LAYOUT_DIR)/gate_enables_$(REPORT_STAGE).log 2>&1 || { tail -20 $(LAYOUT_DIR)/gate_enables_$(REPORT_STAGE).log; exit 1; }
+	grep "^Enable" $(LAYOUT_DIR)/gate_enables_$(REPORT_STAGE).log

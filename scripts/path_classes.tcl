@@ -33,7 +33,7 @@ proc path_class {path_end} {
   if {[string match qz_* $start_name]} {
     return north_inputs
   }
-  if {[regexp {\.u_ram\.u_(read_|write_)?clock_gate\.u_icg/ENA$} $end_name]} {
+  if {[regexp {\.u_ram(_high|_low)?\.u_(read_|write_)?clock_gate\.u_icg/ENA$} $end_name]} {
     return macro_gate_enables
   }
   if {[regexp {\.u_macro/} $start_name]} {
