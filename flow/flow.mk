@@ -71,8 +71,9 @@ check-floorplan: $(LAYOUT_DIR)/place.odb $(FLOORPLAN_SCAN_DEF) $(FLOORPLAN_PLACE
 
 # Copies of the placed DEF must fail: one with ring_in_valid one track
 # higher, one with ring_in_data[0] and ring_out_data[0] 0.204 um below the
-# lowest row. The DEF may escape the brackets of a bus bit.
-check-floorplan-selftest: $(LAYOUT_DIR)/place.odb
+# lowest row. The DEF may escape the brackets of a bus bit. So must a copy
+# of the floorplan without its ground connections.
+check-floorplan-selftest: $(LAYOUT_DIR)/place.odb $(FLOORPLAN_SCAN_DEF)
 	awk '/^ *- ring_in_valid /{pin = 1} pin && /PLACED|FIXED/{sub(/\( [0-9-]+ [0-9-]+ \)/, "( " $$4 " " $$5 + 48 " )"); pin = 0} {print}' \
 		$(LAYOUT_DIR)/place.def > $(LAYOUT_DIR)/moved_ring_pin.def
 	if CHECK_STAGE=place CHECK_DEF=$(LAYOUT_DIR)/moved_ring_pin.def $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/selftest.log 2>&1; then \
@@ -90,6 +91,14 @@ check-floorplan-selftest: $(LAYOUT_DIR)/place.odb
 	grep "^FAIL" $(LAYOUT_DIR)/selftest_below_core.log
 	grep -q "^FAIL ring_in_data\[0\] is below the core" $(LAYOUT_DIR)/selftest_below_core.log \
 		|| { echo "check-floorplan-selftest: no FAIL line for ring_in_data[0] below the core"; exit 1; }
+
+	awk '/^SPECIALNETS /{special = 1} /^END SPECIALNETS/{special = 0} special {gsub(/\( [^ ()]+ VSS \)/, "")} {print}' \
+		$(FLOORPLAN_SCAN_DEF) > $(LAYOUT_DIR)/open_ground.def
+	if CHECK_STAGE=floorplan CHECK_DEF=$(LAYOUT_DIR)/open_ground.def $(FLOORPLAN_SCAN_ENV) $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/selftest_open_ground.log 2>&1; then \
+		echo "check-floorplan-selftest: a floorplan without ground connections passed the check"; exit 1; \
+	fi
+	grep -q "^FAIL every supply pin is on VDD or VSS" $(LAYOUT_DIR)/selftest_open_ground.log \
+		|| { echo "check-floorplan-selftest: no FAIL line for the open ground pins"; exit 1; }
 
 # CLOCK TREE, ROUTING AND FINISH
 .PHONY: cts route final abstract gds handoff

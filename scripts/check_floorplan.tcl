@@ -518,6 +518,35 @@ foreach net [$block getNets] {
 }
 check [expr {$landings > 0 && $stray == 0}] "M7 holds only via landings under M8 straps ($landings shapes, $stray elsewhere)"
 
+# SUPPLY PINS
+# The grid stage only warns when a global connection joins no pin, so every
+# supply pin of a cell or macro is held to VDD or VSS on the floorplan. Cells
+# that later stages add are connected by the finish stage, and sign-off's
+# LVS holds the final layout.
+set supply_pins 0
+set open_supply {}
+foreach inst [expr {$stage eq "floorplan" ? [$block getInsts] : {}}] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} {
+      continue
+    }
+    incr supply_pins
+    set net [$iterm getNet]
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      lappend open_supply "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+foreach pin [lrange $open_supply 0 4] {
+  puts "INFO supply pin $pin is not on its supply net"
+}
+if {$stage eq "floorplan"} {
+  check [expr {$supply_pins > 0 && [llength $open_supply] == 0}] \
+    "every supply pin is on VDD or VSS ($supply_pins pins, [llength $open_supply] open or on another net)"
+}
+
 # A placed design has no signal wires yet. Any that a later stage adds must
 # stay on M6 and below.
 set def_handle [open $::env(CHECK_DEF)]
