@@ -200,6 +200,11 @@ def main():
                 print(f"ERROR no activity for {instance}.{pin if enable is None else clock}", file=sys.stderr)
                 failed = True
                 continue
+            if not tick[0]:
+                # A gated macro clock that never toggles in the run has no cycles to count the enable against
+                duty = "not_stated" if enable[1] is None else f"{enable[1]:.6f}"
+                print(f"TABLE enable {instance} pin {pin} master {master} duty {duty} clock_idle")
+                continue
             if enable[1] is None:
                 # The rate alone bounds the enabled time only from below, so no fraction is given
                 print(f"TABLE enable {instance} pin {pin} master {master} duty not_stated "
