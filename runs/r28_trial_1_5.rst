@@ -109,9 +109,34 @@ to each end):
      - 175.1
 
 An end counts every timed pin of a register (data, scan input and scan
-enable), so the counts are larger than the register counts. Two of the seven
-macro gates' enables have no timed path within 2 ns and are not in the
-table.
+enable), so the counts are larger than the register counts. The class of
+the macro gates' enables holds five of the seven. The pattern of
+scripts/path_classes.tcl as it stood in this run matched a gate under
+``u_ram`` but not the rate table's two under ``u_ram_high`` and
+``u_ram_low``, so those two counted among the other registers. An earlier
+version of this record said that they had no timed path within 2 ns, which
+was wrong. The pattern now takes all seven.
+
+Every enable has a timed path from a register on ``clk``. The report of
+scripts/gate_enables.tcl (``make RELEASE=1_5 gate-enables``, which routes
+the database again with the global route stage's adjustments) on this
+trial's global route, rebuilt with ``make RELEASE=1_5 groute`` at commit
+``5c09a31`` in a clean checkout (its class table equals the one above),
+gives the worst setup path at SS into each:
+
+.. code-block:: text
+
+   Enable u_group_buffer.u_ram.u_read_clock_gate.u_icg/ENA: start u_stream_input.beat_first_q$_DFF_P_/QN (clk), setup slack 263.3 ps
+   Enable u_group_buffer.u_ram.u_write_clock_gate.u_icg/ENA: start u_stream_input.beat_first_q$_DFF_P_/QN (clk), setup slack 426.8 ps
+   Enable u_probability_store.u_ram.u_clock_gate.u_icg/ENA: start u_rst_core_sync.sync_q$_DFF_P_/QN (clk), setup slack 262.7 ps
+   Enable u_rate_table.u_ram_high.u_clock_gate.u_icg/ENA: start u_sequencer.rate_valid_q[3]$_DFF_P_/QN (clk), setup slack 480.5 ps
+   Enable u_rate_table.u_ram_low.u_clock_gate.u_icg/ENA: start u_sequencer.rate_valid_q[3]$_DFF_P_/QN (clk), setup slack 377.3 ps
+   Enable u_survivor_store.gen_bank\[0\].u_ram.u_clock_gate.u_icg/ENA: start gen_lane[0].u_lane.u_acs.surv_valid$_DFF_P_/QN (clk), setup slack 464.6 ps
+   Enable u_survivor_store.gen_bank\[1\].u_ram.u_clock_gate.u_icg/ENA: start gen_lane[0].u_lane.u_acs.result_valid$_DFF_P_/QN (clk), setup slack 429.9 ps
+
+The worst, 263.3 ps, equals the class table's. The rate table's two
+enables have 480.5 and 377.3 ps, both well inside 2 ns, and both start at
+the sequencer's ``rate_valid_q[3]``.
 
 SLVT cells on the global route are 19,096 of 65,530 (29.1%), under the cap of
 22,935 (35%). By fan-in cone of each class's registers (a cell that feeds

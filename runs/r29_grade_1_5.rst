@@ -109,9 +109,15 @@ Before and after
    * - power, whole workload at SS
      - 23.28 mW
      - 24.58 mW
-   * - macro power (with the part that sign-off adds)
+   * - macro power, sign-off's total with the 9.0 mW that it adds
      - 15.91 mW
-     - 7.31 mW in the instance table
+     - 16.31 mW
+   * - macro power, the instance table's six macros
+     - 6.91 mW
+     - 7.31 mW
+   * - macro internal power (the clock pins' share)
+     - 6.11 mW
+     - 6.51 mW
    * - standard-cell leakage, macros left out
      - 0.536 mW
      - 0.809 mW, of which SLVT cells 0.524 mW
@@ -143,9 +149,16 @@ Before and after
      - 339,108 um
      - 352,410 um
 
-The macro power rows are not alike: r23's figure is sign-off's macro total
-with the 9.0 mW that it adds for the macros, and r29's is the instance
-table's sum over the six macros (scripts/cell_kinds.py).
+The first macro row is the report's ``macro_power_mw``, which holds the
+1.5 mW a macro that sign-off adds. The second and third are the instance
+table's sums over the six macros (``power_macros_mw`` and
+``internal_macros_mw`` of scripts/cell_kinds.py, run on each run's
+final.def and power/instances.tsv). An earlier version of this table set
+r23's first figure beside r29's second, which cannot be compared. On one
+basis the macros take 0.40 mW more at 1.000 GHz, all of it in the clock
+pins' internal power. Their gates pass the same edges in a workload run
+that is 6.1% shorter (10,081 ns against 10,739 ns, the report's
+``workload_ns``), and 6.11 mW x 10,739 / 10,081 is 6.51 mW.
 
 Step by step, from the stage logs of this run:
 
