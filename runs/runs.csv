@@ -33,3 +33,7 @@ r31_release_1_4_at_1_5,2026-12-26,1e72da4,release sign-off,0.024,0.000,0.010,0,0
 r34_releases_1_1_1_0_at_1_5,2026-12-26,1e72da4,hand-off views,,,,,,,,releases 1.1 and 1.0 rebuilt to their views from release 1.5's commit; all 20 views of each equal to r12's and r10's; sign-off not run
 r32_release_1_3_at_1_5,2026-12-26,1e72da4,release sign-off,0.037,0.000,0.016,0,0,13882,66807,release 1.3 signed off again from release 1.5's commit with the release bars; release 1.2 rebuilt and held to r15's SHA-256; every own check and self-test passed; every view equal to r19's
 r33_release_1_2_at_1_5,2026-12-26,1e72da4,release sign-off,0.037,0.000,0.016,0,0,13882,66807,release 1.2 rebuilt from release 1.5's commit; sign-off with the release bars passed; every own check passed; every view equal to r15's
+r35_trial_1_5_enables,2026-12-26,5c09a31,global route,0.014,0.000,0.010,0,,13858,65530,trial r28 rebuilt from its commit to the same class table; the enable report names all seven macro gates' enables with their start points and slack from 262.7 to 480.5 ps
+r36_ci_1_5,2026-12-26,489000d,placement,,,,,,,,CI places release 1.5 through stitching with equivalence early sign-off and floorplan check; four broken inputs each fail it; an open ground had passed the placement of 1.2 and 1.5 until the supply item of the floorplan check
+r37_window_1_5,2026-12-26,15e81ed,streaming-window power,,,,,,,,release 1.5 rebuilt and held to r29's views; streaming-window power 41.23 mW at 1.000 GHz against 37.48 mW for 1.4 and 42.13 mW for 1.3; no limit
+r38_releases_at_1_5_1,2026-12-26,15e81ed,hand-off views,,,,,,,,releases 1.4 1.3 1.2 1.1 and 1.0 rebuilt from release 1.5.1's code; every view equal to r23's r19's r15's r12's and r10's; sign-off not run
