@@ -733,6 +733,78 @@ worked and held.
        no longer shows a pad before the traceback.
      - Run r28, and the SLVT check of runs r29 and r30.
 
+Review of release 1.5
+---------------------
+
+A reader went through the requirements, the plan and what landed for
+release 1.5 (runs r28 to r34, the test patch for the grade, the grade's
+constraints and configuration, its own stages, the README, the
+specification's section on 1.5, the release and integration notes, the
+layout picture and the worst paths by mode), running only the lock on a
+copy. M1 to M5 and L1 to L3 were found closed with their runs. None of the
+faults below needs a new layout of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix (or reason for none)
+     - Covering test or run
+   * - N1
+     - The README had grown a seven-column table of six releases with the
+       build commands of each, so a chip integrator had to dig for the
+       part to take and its figures.
+     - medium
+     - The README's one table gives the targets against releases 1.5 and
+       1.4 with each figure's run, and one line for each older release
+       with its commit, run and rebuild. The older releases' figures moved
+       to the release notes.
+     - The README at the job's final commit.
+   * - N2
+     - Release 1.5's streaming-window power was not measured, although the
+       chip's grid and thermal budget take the peak.
+     - medium
+     - ``make RELEASE=1_5 signoff-window`` holds the built views to run
+       r29's SHA-256 and runs the power check over the window at
+       1.000 ns: 41.23 mW, against 37.48 mW for release 1.4. The figure is
+       in the README and the integration note.
+     - Run r37.
+   * - N3
+     - CI placed the 1.2 and 1.0 outlines, so a change that broke release
+       1.5's flow could land unseen.
+     - low
+     - CI takes release 1.5 through synthesis at 1.000 ns, placement and
+       chain stitching, equivalence of the placed netlist to the patched
+       copy, the early sign-off and the floorplan check, in place of the
+       1.0 outline's placement. An open ground passed CI's placement of
+       releases 1.2 and 1.5, so the floorplan check now holds every supply
+       pin to VDD or VSS.
+     - Run r36, with CI's time and four broken inputs, each of which now
+       fails it.
+   * - N4
+     - Run r29's table set sign-off's macro total beside the instance
+       table's sum, and run r28 said that two macro gates' enables had no
+       timed path within 2 ns.
+     - low
+     - Both of r29's macro rows are on one basis. The two enables were the
+       rate table's, which the class pattern missed, and r28 now names all
+       seven with their start points and slack. The pattern takes all seven.
+     - Runs r28 and r29 as corrected, and run r35, which rebuilt the
+       trial and ran the enable report on it.
+   * - N5
+     - The hold margin stayed at 10 ps against a measured gap of 3.3 ps,
+       the setup repair on the global route resized 25,928 cells for one
+       2.3 ps end, and the calibration's failure message still names
+       spacings 4 and 5.
+     - low
+     - None on the signed-off part, since every check passes and a change
+       lays out the released views again. A later 1.5 layout takes its
+       hold margin from the measured gap.
+     - The README's open items.
+
 Checked and found sound
 -----------------------
 

@@ -13,8 +13,8 @@ so each is a drop-in for the other, and either takes release 1.3's place in
 a chip without change. Each has its own Liberty views. Release 1.4 is a new
 layout of release 1.3's function, the command-queue guard included, with
 each macro clock pin behind a clock gate of its own, and release 1.5 is its
-function laid out again for 1.000 ns. Figures of release 1.5 name runs r28
-and r29, and those of release 1.4 runs r23 and r24. Figures that release
+function laid out again for 1.000 ns. Figures of release 1.5 name runs r28,
+r29 and r37, and those of release 1.4 runs r23 and r24. Figures that release
 1.4 shares with 1.3 and 1.2 (outline, pins, grid) name run r14, the whole
 sign-off of the 1.2 outline, which the release run r15 repeated. Release
 1.3's change is described below for a chip that taped out release 1.2.
@@ -40,7 +40,13 @@ For the chip, release 1.5 differs from release 1.4 in these ways:
   are 1.5's own and are timed at 1.000 ns. All masks differ from release
   1.4's.
 - The block takes 24.58 mW on the sign-off workload at SS at 1.000 GHz,
-  against 23.28 mW for release 1.4 at 900 MHz (runs r29 and r23).
+  against 23.28 mW for release 1.4 at 900 MHz (runs r29 and r23). Over the
+  streaming window, from the first input beat to the last output beat, it
+  takes 41.23 mW, against 37.48 mW for release 1.4 (run r37). The
+  chip's grid and thermal budget should take the window figure, the
+  average over the workload's busiest part, rather than the whole
+  workload's. The macros' share rests on their typical-only views and the
+  1.5 mW a macro that sign-off adds.
 - Setup at SS is +25.1 ps and hold at FF +6.7 ps. The ring hop and the
   flat timing of abutted instances pass at every corner at 1.000 GHz (own
   checks), and flat timing reads +8.5 ps for the worst hold of two abutted

@@ -1,6 +1,34 @@
 Release notes
 =============
 
+Release 1.5.1
+-------------
+
+Release 1.5.1 is the hand-off of the two current parts, release 1.5 at
+1,000 MHz and release 1.4 at 900 MHz. It changes no RTL, constraint, layout
+stage or view, so both parts and their views in ``handoff/1_5`` and
+``handoff/1_4`` are as released. Its code is commit ``15e81ed``, and the
+commits after it change only documents and run records.
+
+- The README is short and gives the targets against the two parts only.
+  The older releases' figures are in their sections below.
+- Release 1.5's power over the streaming window was measured on its
+  signed-off layout, rebuilt and held to run r29's SHA-256 first (run
+  r37). It is 41.23 mW at 1.000 GHz, against 37.48 mW for release
+  1.4 and 42.13 mW for release 1.3. It has no limit of its own.
+- CI places release 1.5 (synthesis at 1.000 ns, placement and chain
+  stitching, equivalence, the early sign-off and the floorplan check) in
+  place of the 1.0 outline, and took 15 min 52 s from a fresh clone (run
+  r36).
+- The floorplan check holds every supply pin to VDD or VSS. CI's placement
+  of releases 1.2 and 1.5 passed with the ground connected to no pin until
+  then (run r36).
+- Runs r28 and r29 are corrected (N4): the two enables that r28's class
+  table left out are the rate table's, named with the others and their
+  slack (run r35), and r29's macro power rows are on one basis.
+- Every release rebuilt from this job's code to its release run's views
+  (runs r37 and r38).
+
 Release 1.5
 -----------
 
@@ -68,6 +96,9 @@ Targets and results
    * - power, workload at 1.000 GHz, SS
      - 28.0 mW
      - 24.58 mW
+   * - power in the streaming window at 1.000 GHz, SS
+     - none
+     - 41.23 mW (run r37, release 1.5.1)
    * - abstract and pin order
      - release 1.3's, byte for byte
      - equal
@@ -107,7 +138,9 @@ Open or weak
   release 1.4, most of it in the SLVT cells that setup needs at 1.000 ns.
 - The recovery check of release 1.4 (leakage and window power against
   release 1.3's baseline) is not run on release 1.5, whose goal is the
-  28.0 mW power limit. The streaming-window power was not measured.
+  28.0 mW power limit. The streaming-window power was not measured in
+  this release. Release 1.5.1 measured it on the same views (run
+  r37).
 - The macro figures rest on typical-only views, the DRC deck checks a draw
   of windows, and the guard's tests and mutant draws keep their weak points.
 
@@ -302,54 +335,116 @@ rest, and the run record gives the SHA-256 of every built view.
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
+The figures are those of the development run r18 at commit ``6f0f96e``
+(runs/r18_eco_1_3.rst), whose views the release run r19 built again with the
+same SHA-256. Cell
+area, leakage and window power are the baseline run r22's on the same
+layout. "Sign-off" marks a figure of the sign-off command, and "own check"
+one of the project's checks in the same run.
+
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Limit
-     - Measured in r19
+     - Measured in r18 and r19
    * - frozen base layers
-     - no cell added, removed, moved or resized
-     - 0, 0, 0, 0; 69 nets rerouted; M7 to M9 and V6 to V8 unchanged
+     - no cell added, removed, moved or resized, with M7 to M9 and V6 to
+       V8 unchanged
+     - 0, 0, 0, 0 cells added, removed, moved and resized, 69 nets
+       rerouted on M1 to M6, and M7 to M9 and V6 to V8 unchanged
+       (sign-off frozen check and goals)
    * - core clock, setup at SS
      - 900 MHz
-     - +37.3 ps
+     - +37.3 ps, TNS 0 (sign-off)
+   * - ring clock, setup at SS
+     - 200 MHz
+     - met (sign-off slack check)
    * - hold, SS / TT / FF
      - 8 ps uncertainty
-     - +41.2 / +28.9 / +15.8 ps
+     - +41.2 / +28.9 / +15.8 ps (sign-off)
+   * - scan shift at 100 MHz, setup at SS / hold at FF
+     -
+     - +779.0 / +15.8 ps (sign-off)
+   * - ``scan_en`` in shift mode, setup / hold
+     - 5 ns budget
+     - +3.39 ns / +91.5 ps at SS, +4.05 ns / +33.4 ps at FF (own check)
+   * - port budgets
+     - 445 ps in, 555 ps out, 2.25 ns ring
+     - met (sign-off sdc and slack checks)
+   * - crossing bounds
+     - Gray bits and toggles 555 ps
+     - met, arrival spread at most 95.7 ps (own check), and the new status
+       bit is a qualified crossing (sign-off)
    * - slew of the changed nets at SS
      - 320 ps
-     - at most 202.3 ps (the copy's output to lane 2)
+     - at most 202.3 ps, the copy's output to lane 2 (the change stage's
+       extraction)
    * - clock insertion and skew at SS
      - 350 ps, 80 ps
-     - clk 249.9 and 23.0 ps, ring_clk 210.5 and 8.5 ps
+     - clk 249.9 and 23.0 ps, ring_clk 210.5 and 8.5 ps (own check)
    * - SLVT share
      - 35%
-     - 15.4%
+     - 15.4% (own check)
    * - die
      - 25,193.5 to 25,194.5 um2, 129.600 wide, 194.400 tall
-     - 25,194 um2, 129.600 x 194.400 um
+     - 25,194 um2, 129.600 x 194.400 um, the 1.2 outline unchanged
+       (sign-off frozen check and goals)
+   * - chip grid, four abutted copies
+     - one track pattern a layer
+     - the 1.2 abstract, unchanged (own check)
+   * - signal layers, M7 over the block
+     - M1 to M6, M7 clear for the chip
+     - no signal above M6 (sign-off), 1,805 of 2,025 M7 tracks free (own
+       check)
    * - static IR drop
      - 3% a rail
-     - 1.05% VDD, 0.73% VSS
-   * - spare cells left
-     -
-     - 33 flops, 105 gates
+     - 1.05% VDD, 0.73% VSS (sign-off)
+   * - spare cells
+     - three changes of about 10 flops and 40 gates
+     - 26 used by the change (3 flops, 23 gates), the used ones exactly as
+       mapped, 33 flops and 105 gates left (own check)
+   * - full scan
+     - every flop on a chain
+     - 8 chains, 7,136 flops shifted, the used spares included (own check)
+   * - command queue
+     - a ninth build or swap is dropped and reported (the interface note)
+     - dropped, status bit 8 set and the pending bits clear, tested in four
+       bench runs and on the changed netlist (sign-off bench and gate
+       simulation)
    * - lane rate, group latency
      - 18 cycles, 53 cycles
-     - 18, 49 cycles
+     - 18, 49 cycles for every group (sign-off goals, bench)
+   * - results
+     - bit-exact to the C model
+     - 12 bench runs pass, four with the guard's steps (sign-off)
    * - coverage of the patched RTL
      - 90% lines and branches
-     - 100%, 99.6%
+     - 100% lines, 99.6% branches, 279 of 280 (sign-off)
    * - mutants of the patched RTL
      - 85% of 30, 70% of 20
-     - 93.3%, 85%
+     - 28 of 30 (93.3%), 17 of 20 (85%), 5 survivors (sign-off)
+   * - cells
+     - none added, removed, moved or resized
+     - 66,807 placed (sign-off goals)
    * - Liberty views against the block, SS / TT / FF
      - 10 ps
-     - 5.6 / 4.9 / 5.8 ps
+     - 5.6 / 4.9 / 5.8 ps (own check)
+   * - ring hop between abutted instances
+     -
+     - hold +79.6 ps at FF, flat timing within 7.5 ps (own check)
    * - power, workload at SS
      -
-     - 34.9 mW
+     - 34.9 mW (sign-off)
+   * - cell area
+     -
+     - 9,111.3 um2 (sign-off, r22)
+   * - standard-cell leakage at SS, macros left out
+     -
+     - 0.995 mW (sign-off's instance table, r22)
+   * - power in the streaming window
+     -
+     - 42.13 mW (sign-off's power check alone over the window, r22)
 
 Open or weak
 ~~~~~~~~~~~~
@@ -425,67 +520,104 @@ SHA-256 of every built view.
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
+The figures are those of the development run r14
+(runs/r14_outline_1_2.rst), whose views the release run r15 built again.
+"Sign-off" marks a figure of the sign-off command, and "own check" one of
+the project's checks in the same run.
+
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Limit
-     - Measured in r15
+     - Measured in r14 and r15
    * - core clock, setup at SS
      - 900 MHz
-     - +37.3 ps
+     - +37.3 ps, TNS 0 (sign-off)
+   * - ring clock, setup at SS
+     - 200 MHz
+     - met (sign-off slack check)
    * - hold, SS / TT / FF
      - 8 ps uncertainty
-     - +41.2 / +28.4 / +15.8 ps
-   * - scan shift at 100 MHz, setup / hold
+     - +41.2 / +28.4 / +15.8 ps (sign-off)
+   * - scan shift at 100 MHz, setup at SS / hold at FF
      -
-     - +779.0 / +15.8 ps
-   * - ``scan_en`` in shift mode, setup / hold at FF
+     - +779.0 / +15.8 ps (sign-off)
+   * - ``scan_en`` in shift mode, setup / hold
      - 5 ns budget
-     - +4.05 ns / +33.1 ps
+     - +3.39 ns / +91.5 ps at SS, +4.05 ns / +33.1 ps at FF (own check on
+       sign-off's reports)
+   * - port budgets
+     - 445 ps in, 555 ps out, 2.25 ns ring
+     - met (sign-off sdc and slack checks)
+   * - crossing bounds
+     - Gray bits and toggles 555 ps
+     - met at every corner, arrival spread at most 95.5 ps (own check)
    * - clock insertion and skew at SS
      - 350 ps, 80 ps
-     - clk 249.8 and 23.1 ps, ring_clk 210.2 and 8.5 ps
+     - clk 249.8 and 23.1 ps, ring_clk 210.2 and 8.5 ps at the latest sink
+       (own check), mean insertion 217.2 ps (sign-off)
    * - SLVT share
      - 35%
-     - 15.4%
+     - 15.4% (own check)
    * - die
      - 25,193.5 to 25,194.5 um2, 129.600 wide, 194.400 tall
-     - 25,194 um2, 129.600 x 194.400 um
+     - 25,194 um2, 129.600 x 194.400 um (sign-off goals on area, width and
+       height)
    * - aspect and utilization at the floorplan
      - 1.5, 54%
-     - 1.5000, 54.35%
+     - 1.5000, 54.35% (own check), 57.0% routed
    * - chip grid, four abutted copies
      - one track pattern a layer
      - 884 of 884 pins on the kit's tracks, M8 and M9 straps across 3
-       seams, straps and landings on the die's tracks
-   * - M7 over the block
-     - clear for the chip
-     - 1,805 of 2,025 tracks free
+       seams, straps and landings on the die's tracks (own check)
+   * - signal layers, M7 over the block
+     - M1 to M6, M7 clear for the chip
+     - no signal above M6 (sign-off), 1,805 of 2,025 M7 tracks free over
+       one copy (own check)
    * - static IR drop
      - 3% a rail
-     - 1.05% VDD, 0.73% VSS
+     - 1.05% VDD, 0.73% VSS (sign-off)
    * - spare cells
      - three changes of 10 flops and 40 gates
-     - 36 flops, 128 gates, all tied and fixed
+     - 36 scan flops and 128 gates in 7 clusters, all tied and fixed, each
+       cluster at most 2.5 um from its unit (own check)
+   * - full scan
+     - every flop on a chain
+     - 8 chains, 7,136 flops shifted, the spares included (own check)
+   * - command queue
+     - a ninth build or swap is dropped and reported (from release 1.3)
+     - not guarded
    * - lane rate, group latency
      - 18 cycles, 53 cycles
-     - 18, 49 cycles
+     - 18, 49 cycles for every group (sign-off goals, bench)
+   * - results
+     - bit-exact to the C model
+     - 12 bench runs pass (sign-off)
    * - coverage
      - 90% lines and branches
-     - 100%, 99.6%
+     - 100% lines, 99.6% branches, 276 of 277 (sign-off)
    * - mutants
      - 85% of 30, 70% of 20
-     - 93.3%, 85%
+     - 28 of 30 (93.3%), 17 of 20 (85%), 5 survivors (sign-off)
+   * - cells
+     - about 58,500 synthesized and 65,100 placed (the specification,
+       section Size)
+     - 58,816 synthesized, 66,807 placed (sign-off)
    * - Liberty views against the block, SS / TT / FF
      - 10 ps
-     - 5.6 / 4.9 / 5.8 ps
-   * - ring hop hold at FF, views / flat
+     - 5.6 / 4.9 / 5.8 ps (own check)
+   * - ring hop between abutted instances at FF
      -
-     - 79.7 / 81.0 ps
+     - hold 79.7 ps by the views and 81.0 ps flat, setup +4.65 ns, flat
+       timing within 7.5 ps (own check)
    * - power, workload at SS
      -
-     - 34.9 mW
+     - 34.9 mW (sign-off)
+   * - cell area
+     -
+     - 9,111.3 um2 (sign-off in r22 on release 1.3's layout, whose cells
+       are release 1.2's unchanged)
 
 Open or weak
 ~~~~~~~~~~~~
@@ -557,63 +689,91 @@ gives the SHA-256 of every built view.
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
+The figures are those of run r11 (runs/r11_outline_1_1.rst), whose GDS and
+views the release run r12 built again. "Sign-off" marks a figure of the
+sign-off command, and "own check" one of the project's checks in the same
+run.
+
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Limit
-     - Measured in r12
+     - Measured in r11 and r12
    * - core clock, setup at SS
      - 900 MHz
-     - +36.1 ps
+     - +36.1 ps (sign-off)
+   * - ring clock, setup at SS
+     - 200 MHz
+     - met (sign-off slack check)
    * - hold, SS / TT / FF
      - 8 ps uncertainty
-     - +29.3 / +23.2 / +14.9 ps
-   * - scan shift at 100 MHz, setup / hold
+     - +29.3 / +23.2 / +14.9 ps (sign-off)
+   * - scan shift at 100 MHz, setup at SS / hold at FF
      -
-     - +781.7 / +14.9 ps
-   * - ``scan_en`` in shift mode, setup / hold at FF
+     - +781.7 / +14.9 ps (sign-off)
+   * - ``scan_en`` in shift mode, setup / hold
      - 5 ns budget
-     - +4.03 ns / +40 ps
+     - +3.36 ns / +94 ps at SS, +4.03 ns / +40 ps at FF (own check)
+   * - port budgets
+     - 445 ps in, 555 ps out, 2.25 ns ring
+     - met (sign-off sdc and slack checks)
+   * - crossing bounds
+     - Gray bits and toggles 555 ps
+     - met, arrival spread at most 91.3 ps (own check)
    * - clock insertion and skew at SS
      - 350 ps, 80 ps
-     - clk 243.1 and 18.5 ps, ring_clk 223.9 and 13.7 ps
+     - clk 243.1 and 18.5 ps, ring_clk 223.9 and 13.7 ps (own check)
    * - SLVT share
      - 35%
-     - 21.1%
+     - 21.1% (own check)
    * - die area
      - 25,963.5 to 25,964.5 um2
-     - 25,964 um2 (129.600 x 200.340 um)
+     - 25,964 um2 (sign-off goal), 129.600 x 200.340 um, aspect 1.5458
    * - chip grid, four abutted copies
      - one track pattern a layer
-     - 884 of 884 pins on the kit's tracks, M8 and M9 straps across 3 seams
+     - 884 of 884 pins on the kit's tracks, M8 and M9 straps across 3
+       seams (own check)
    * - M7 over the block
      - clear for the chip
-     - 1,805 of 2,025 tracks free
+     - 1,805 of 2,025 tracks free (own check)
    * - static IR drop
      - 3% a rail
-     - 2.28% VSS, 1.86% VDD
+     - 2.28% VSS, 1.86% VDD (sign-off)
    * - spare cells
      - three changes of 10 flops and 40 gates
-     - 36 flops, 128 gates, all tied and fixed
+     - 36 flops, 128 gates, all tied and fixed, each cluster at most 3.9 um
+       from its unit (own check)
+   * - full scan
+     - every flop on a chain
+     - 7,136 flops shifted (own check)
+   * - command queue
+     - a ninth build or swap is dropped and reported (from release 1.3)
+     - not guarded
    * - lane rate, group latency
      - 18 cycles, 53 cycles
-     - 18, 49 cycles
+     - 18, 49 cycles (sign-off goals, bench)
+   * - results
+     - bit-exact to the C model
+     - pass (sign-off)
    * - coverage
      - 90% lines and branches
-     - 100%, 99.6%
+     - 100%, 99.6%, 276 of 277 branches (sign-off)
    * - mutants
      - 85% of 30, 70% of 20
-     - 93.3%, 85%
+     - 28 of 30 (93.3%) and 17 of 20 (85%), 5 survivors (sign-off)
+   * - cells
+     -
+     - 58,816 synthesized, 66,246 placed (sign-off)
    * - Liberty views against the block, SS / TT / FF
      - 10 ps
-     - 5.7 / 5.3 / 6.2 ps
+     - 5.7 / 5.3 / 6.2 ps (own check)
    * - ring hop hold at FF, views / flat
      -
-     - 69.2 / 70.3 ps
+     - 69.2 / 70.3 ps (own check)
    * - power, workload at SS
      -
-     - 35.1 mW
+     - 35.1 mW (sign-off)
 
 Open or weak
 ~~~~~~~~~~~~
@@ -673,6 +833,12 @@ the integration note says how to use all of them.
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
+The figures are those of run r10 (runs/r10_release_signoff.rst), apart
+from the track grid, which the own check first measured on this outline in
+runs r13 and r17, whose views equal r10's. "Sign-off" marks a figure of the
+sign-off command, and "own check" one of the project's checks in the same
+run.
+
 .. list-table::
    :header-rows: 1
 
@@ -681,49 +847,76 @@ Targets and results
      - Measured in r10
    * - core clock, setup at SS
      - 900 MHz
-     - +39.0 ps
+     - +39.0 ps (sign-off)
+   * - ring clock, setup at SS
+     - 200 MHz
+     - met (sign-off slack check)
    * - hold, SS / TT / FF
      - 8 ps uncertainty
-     - +36.3 / +23.6 / +13.5 ps
-   * - scan shift at 100 MHz, setup / hold
+     - +36.3 / +23.6 / +13.5 ps (sign-off)
+   * - scan shift at 100 MHz, setup at SS / hold at FF
      - 
-     - +823.6 / +13.5 ps
-   * - ``scan_en`` in shift mode, setup / hold at FF
+     - +823.6 / +13.5 ps (sign-off)
+   * - ``scan_en`` in shift mode, setup / hold
      - 5 ns budget
-     - +3.93 ns / +32 ps
+     - +3.16 ns / +86 ps at SS, +3.93 ns / +32 ps at FF (own check)
+   * - port budgets
+     - 445 ps in, 555 ps out, 2.25 ns ring
+     - met (sign-off sdc and slack checks)
+   * - crossing bounds
+     - Gray bits and toggles 555 ps
+     - met, arrival spread at most 95.0 ps (own check)
    * - clock insertion and skew at SS
      - 350 ps, 80 ps
-     - clk 249.7 and 22.2 ps, ring_clk 213.8 and 4.8 ps
+     - clk 249.7 and 22.2 ps, ring_clk 213.8 and 4.8 ps (own check)
    * - SLVT share
      - 35%
-     - 13.1%
+     - 13.1% (own check)
    * - die area
      - 25,973 to 25,974 um2
-     - 25,973 um2
+     - 25,973 um2 (sign-off goal), 131.598 x 197.370 um, aspect 1.4998
+   * - chip grid, four abutted copies
+     - one track pattern a layer
+     - 465 pins off the tracks (own check, runs r13 and r17)
    * - M7 over the block
      - clear for the chip
-     - 1,836 of 2,056 tracks free
+     - 1,836 of 2,056 tracks free (own check)
    * - static IR drop
      - 3% a rail
-     - 1.83% VSS, 1.49% VDD
+     - 1.83% VSS, 1.49% VDD (sign-off)
+   * - spare cells
+     - three changes of 10 flops and 40 gates (from release 1.1)
+     - none
+   * - full scan
+     - every flop on a chain
+     - 7,100 flops shifted (own check)
+   * - command queue
+     - a ninth build or swap is dropped and reported (from release 1.3)
+     - not guarded
    * - lane rate, group latency
      - 18 cycles, 53 cycles
-     - 18, 49 cycles
+     - 18, 49 cycles (sign-off goals, bench)
+   * - results
+     - bit-exact to the C model
+     - pass (sign-off)
    * - coverage
      - 90% lines and branches
-     - 100%, 99.6%
+     - 100%, 99.6%, 276 of 277 branches (sign-off)
    * - mutants
      - 85% of 30, 70% of 20
-     - 93.3%, 85%
+     - 28 of 30 (93.3%) and 17 of 20 (85%), 5 survivors (sign-off)
+   * - cells
+     -
+     - 58,816 synthesized, 66,388 placed (sign-off)
    * - Liberty views against the block, SS / TT / FF
      - 10 ps
-     - 6.6 / 5.1 / 4.5 ps
+     - 6.6 / 5.1 / 4.5 ps (own check)
    * - ring hop hold at FF, views / flat
      - 
-     - 75.7 / 76.8 ps
+     - 75.7 / 76.8 ps (own check)
    * - power, workload at SS
      - 
-     - 34.6 mW
+     - 34.6 mW (sign-off)
 
 Open or weak
 ~~~~~~~~~~~~
