@@ -78,12 +78,13 @@ settings alone move the count by half.
   run r23's (runs/r24_release_1_4.rst).
 - From `1e72da4`, runs r31 to r33 signed off releases 1.4, 1.3 and 1.2 with
   their views, and run r34 rebuilt releases 1.1 and 1.0 to theirs.
-- Release 1.5.1, the hand-off, changes no part or view. It measured release
-  1.5's streaming-window power (run r37), put release 1.5's placement
-  into CI (run r36), added the supply pins to the floorplan check and
-  corrected runs r28 and r29 (N1 to N5 of the design review). From its
-  code, every release rebuilt to its release run's views (runs r37
-  and r38).
+- Release 1.5.1, the hand-off, changes no part or view. Its code is commit
+  `15e81ed`, and the commits after it change only documents and records.
+  It measured release 1.5's streaming-window power (run r37), put release
+  1.5's placement into CI (run r36), added the supply pins to the floorplan
+  check and corrected runs r28 and r29 (N1 to N5 of the design review).
+  From its code, every release rebuilt to its release run's views (runs
+  r37 and r38).
 
 The figures in this README come from runs r23 and r29 (commits `5a36944`
 and `9e511e3`), and the window power of release 1.5 from run r37
