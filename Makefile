@@ -14,11 +14,14 @@ endif
 # Release 1.3 changes only the metal of release 1.2's routed database, and
 # release 1.4 is a new layout of release 1.3's function with the macros'
 # clocks gated. Release 1.5 is release 1.4's function at a core clock of
-# 1.000 ns, with constraints and layout stages of its own. All build on the
-# 1.2 outline in build/RELEASE, from a copy of the RTL and testbench to which
-# the patches of eco/ are applied.
+# 1.000 ns, with constraints and layout stages of its own. Release 1.6 has
+# two parts with the status bridge's resets in order: 1_6 at 900 MHz on
+# release 1.4's stages, and 1_6_1000 at 1.000 ns on release 1.5's. All
+# build on the 1.2 outline in build/RELEASE, from a copy of the RTL and
+# testbench to which the patches of eco/ are applied.
 ECO_RELEASES := 1_3
-LAYOUT_RELEASES := 1_4 1_5
+LAYOUT_RELEASES := 1_4 1_5 1_6 1_6_1000
+FAST_RELEASES := 1_5 1_6_1000
 RELEASE ?= $(OUTLINE)
 ifneq ($(filter $(RELEASE),$(ECO_RELEASES) $(LAYOUT_RELEASES)),)
 ifneq ($(OUTLINE),1_2)
@@ -27,8 +30,10 @@ endif
 PATCH_RELEASE := $(RELEASE)
 ifneq ($(filter $(RELEASE),$(ECO_RELEASES)),)
 ECO_RELEASE := $(RELEASE)
+else ifneq ($(filter $(RELEASE),$(FAST_RELEASES)),)
+STAGE_RELEASE := 1_5
 else
-STAGE_RELEASE := $(RELEASE)
+STAGE_RELEASE := 1_4
 endif
 else ifneq ($(RELEASE),$(OUTLINE))
 $(error RELEASE must be the outline's or one of: $(ECO_RELEASES) $(LAYOUT_RELEASES))
@@ -37,10 +42,10 @@ endif
 BUILD := build/$(RELEASE)
 ifdef ECO_RELEASE
 SIGNOFF_CONFIG := signoff/eco_$(ECO_RELEASE)/$(TOP).toml
-else ifeq ($(STAGE_RELEASE),1_5)
-SIGNOFF_CONFIG := signoff/release_1_5/$(TOP).grade_1000.toml
+else ifneq ($(filter $(RELEASE),$(FAST_RELEASES)),)
+SIGNOFF_CONFIG := signoff/release_$(RELEASE)/$(TOP).grade_1000.toml
 else ifdef STAGE_RELEASE
-SIGNOFF_CONFIG := signoff/release_$(STAGE_RELEASE)/$(TOP).toml
+SIGNOFF_CONFIG := signoff/release_$(RELEASE)/$(TOP).toml
 else
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 endif
@@ -63,9 +68,10 @@ XPROP_BENCH := tb/xprop_tb.sv
 TOP_RTL := rtl/$(TOP).sv
 
 # CONSTRAINTS
-# Release 1.5 has its own, with the core clock at 1.000 ns. The core period
-# is read from the functional constraints, for the checks that follow it.
-ifeq ($(RELEASE),1_5)
+# Release 1.5 has its own, with the core clock at 1.000 ns, which release
+# 1.6's 1,000 MHz part takes too. The core period is read from the
+# functional constraints, for the checks that follow it.
+ifneq ($(filter $(RELEASE),$(FAST_RELEASES)),)
 SDC_DIR := constraints/release_1_5
 else
 SDC_DIR := constraints

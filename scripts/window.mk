@@ -1,13 +1,18 @@
 # STREAMING-WINDOW POWER
 # The power check alone, over the streaming window of the sign-off workload
 # (first input beat to last output beat), on the built layout, in a folder
-# of its own. Release 1.4's recovery check reads it. For release 1.5 it is a
-# measurement with no limit, and it runs only on the signed-off layout: the
-# built views must first have the SHA-256 of release 1.5's sign-off run r29.
+# of its own. The recovery check of the 900 MHz parts reads it. For the
+# 1,000 MHz parts it is a measurement with no limit, followed by the shares
+# of the standard cells and macro clock pins. Release 1.5's runs only on its
+# signed-off layout: the built views must first have the SHA-256 of its
+# sign-off run r29.
 WINDOW_CONFIG := $(dir $(SIGNOFF_CONFIG))streaming.toml
 WINDOW_DIR := $(BUILD)/signoff_window
-ifeq ($(STAGE_RELEASE),1_5)
+ifeq ($(RELEASE),1_5)
 WINDOW_VIEW_SUMS := runs/r29_views.sha256
+endif
+ifeq ($(STAGE_RELEASE),1_5)
+WINDOW_SHARES := window-shares
 endif
 
 .PHONY: signoff-window
@@ -18,8 +23,8 @@ ifdef WINDOW_VIEW_SUMS
 		|| { echo "signoff-window: the built views are not those of $(WINDOW_VIEW_SUMS)"; exit 1; }
 endif
 	signoff run $(WINDOW_CONFIG) -D outline=$(OUTLINE) --only power --out $(WINDOW_DIR)
-ifdef WINDOW_VIEW_SUMS
-	$(MAKE) --no-print-directory window-shares
+ifdef WINDOW_SHARES
+	$(MAKE) --no-print-directory $(WINDOW_SHARES)
 endif
 
 $(WINDOW_DIR)/report.json: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(WINDOW_CONFIG) $(SIGNOFF_CONFIG)

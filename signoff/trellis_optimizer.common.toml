@@ -79,9 +79,3 @@ scheme = "qualified"
 from = ["u_ring_bridge.u_fifo.gen_entry[*].data_q"]
 to = ["u_ring_bridge.u_fifo.read_data"]
 reason = "a FIFO entry is read only once the synchronized write pointer shows it, at least two read clocks after it was written"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_bridge.u_status.held_q"]
-to = ["u_ring_bridge.u_status.destination_data"]
-reason = "the held status word changes only with the request toggle and is loaded when the synchronized request differs from the acknowledge"

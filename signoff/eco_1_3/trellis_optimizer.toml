@@ -1,5 +1,6 @@
 include = ["signoff/trellis_optimizer.limits.toml", "signoff/trellis_optimizer.outline_1_2.toml",
-           "signoff/trellis_optimizer.modes.toml", "signoff/trellis_optimizer.common.toml"]
+           "signoff/trellis_optimizer.modes.toml", "signoff/trellis_optimizer.common.toml",
+           "signoff/trellis_optimizer.handshake_1_2.toml"]
 name = "trellis_optimizer-1_3"
 
 # RELEASE 1.3

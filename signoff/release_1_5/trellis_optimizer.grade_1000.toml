@@ -1,5 +1,6 @@
 include = ["signoff/trellis_optimizer.grade_1000.limits.toml", "signoff/trellis_optimizer.outline_1_2.toml",
-           "signoff/release_1_5/trellis_optimizer.modes.toml", "signoff/trellis_optimizer.common.toml"]
+           "signoff/release_1_5/trellis_optimizer.modes.toml", "signoff/trellis_optimizer.common.toml",
+           "signoff/trellis_optimizer.handshake_1_2.toml"]
 name = "trellis_optimizer-1_5"
 
 # RELEASE 1.5
