@@ -664,5 +664,10 @@ software sequence then loads the tables.
   enough unless a row write was cut off, which must then be sent again with
   all four pieces.
 - A ring reset alone leaves the stream and the current table running, but
-  loses commands that the core had not yet taken. Software reads the status
-  again and resends a build or swap whose effect does not show.
+  loses commands and probability writes that the core had not yet taken.
+  Software sends again, with all four pieces, each row whose write the
+  reset may have cut off. It then reads the status again and resends a
+  build or swap whose effect does not show. A build that the reset may have
+  cut off is sent again unless the swap after it shows, since a build from
+  the same store gives the same table. A swap is sent again when
+  ``current_half`` does not show it.

@@ -26,7 +26,7 @@ Ports
      - 1
      - north
      -
-     - core clock, 900 MHz (1,000 MHz in release 1.5)
+     - core clock, 900 MHz (1,000 MHz in release 1.5 and the 1,000 MHz part of release 1.6)
    * - ``rst_n``
      - in
      - 1
@@ -240,7 +240,7 @@ sequence is dropped, with the result below, and sets the sticky status bit
      - the beat is ignored, ``malformed`` is set
    * - a valid beat with ``qz_first`` = 1 while a group is open
      - the open group is dropped, ``malformed`` is set, and the beat opens a
-       new group
+       new group, which is dropped at once when ``qz_last`` is also 1
    * - ``qz_last`` = 1 on beats 0 to 16
      - the group is dropped, ``malformed`` is set, no group is open
    * - beat 17 with ``qz_last`` = 0
@@ -391,6 +391,11 @@ is open, otherwise at the edge that samples the open group's last beat,
 well formed or not. Every group whose beat 0 is sampled after that edge
 uses the new current half, and every earlier group keeps the half that it
 latched at its beat 0. A swap exchanges the halves and their valid bits.
+A beat 0 sampled at the edge at which an idle swap would take effect opens
+its group first, so the swap waits for that group's last beat. A first
+beat that drops the open group counts as that group's last beat. The swap
+takes effect at that edge, and the group that the beat opens keeps the half
+from before the swap.
 
 A ring write to a probability row during a build may or may not be seen by
 that build, so the order is free. Software finishes its writes before it
@@ -400,7 +405,10 @@ Command queue guard (release 1.3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A build or swap reaches the sequencer in one ``clk`` cycle, the cycle in
-which the bridge hands it over. It is dropped when eight builds and swaps
+which the bridge hands it over. A build, swap or clear sampled at
+``ring_clk`` edge n is handed over in the cycle that starts at the third
+``clk`` edge after ``ring_clk`` edge n + 1, or the fourth when the first
+synchronizer flop misses the change. It is dropped when eight builds and swaps
 wait in that cycle and none leaves the queue in the same cycle. A build
 leaves the queue in the cycle in which it finishes, and a swap in the cycle
 in which it takes effect. A command that arrives in the cycle in which one
@@ -481,7 +489,10 @@ count n reads instance n along the ring. Replies pass through unchanged.
      - a group was dropped because the current half was not valid (sticky)
    * - 7
      - ``core_reset``
-     - the core is in reset, as seen from the ring side
+     - the core is in reset, as seen from the ring side. In the reply to a
+       read sampled at ``ring_clk`` edge n, it shows ``rst_n`` as sampled
+       at edge n - 1, and either value when that sample falls on a change
+       of ``rst_n``.
    * - 8
      - ``command_overflow``
      - a build or swap was dropped because eight were waiting (sticky,
@@ -492,8 +503,11 @@ count n reads instance n along the ring. Replies pass through unchanged.
 
 The pending bits are set in the ring cycle that accepts the command, so a
 status read in the next ring cycle shows them. They clear when the core
-reports completion. Bits 2 to 6, and bit 8 in release 1.3, are copied from
-the core and are at most 40 ``ring_clk`` cycles old.
+reports completion. A pending bit clears at most 40 ``ring_clk`` cycles
+after its build finishes, its swap takes effect or it is dropped. Bits 2 to
+6, and bit 8 from release 1.3, are copied from the core and are at most 40
+``ring_clk`` cycles old, counted from the ``clk`` edge that samples the
+input beat, or ends the cycle in which the command acts, that changes them.
 
 Resets
 ------
@@ -523,10 +537,11 @@ Ring reset (``ring_rst_n``) alone:
 - drops ring words and drives ``ring_out_valid`` low from the second
   ``ring_clk`` edge after the first edge that samples ``ring_rst_n`` low,
   until after the reset ends;
-- clears the pending bits and the bridge on both sides (commands not yet
-  taken by the core are lost);
+- clears the pending bits and the bridge's FIFO on both sides (commands
+  and probability writes not yet taken by the core are lost);
 - leaves the stream, the current half, a running build, the command queue
-  and ``command_overflow`` alone.
+  and ``command_overflow`` alone. The core's state keeps reaching the ring
+  side through the reset.
 
 First access after a reset. For the core, let E be the first ``clk`` edge
 that samples ``rst_n`` high. An input beat sampled at edge E + 2 or later is
@@ -540,6 +555,36 @@ high, or later.
 
 Both resets together behave as each alone, and the block is ready once the
 later of the two has ended as above.
+
+Status replies across a reset (release 1.6). Every reply shows a pending
+bit only for a build or swap that was accepted and has not acted, and bits
+2 to 6 and 8 show the core's state within the 40 ``ring_clk`` cycles of
+section Status.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reply to a read sampled
+     - Core reset alone
+     - Ring reset alone
+   * - before the reset acts on the ring side
+     - the pending bits of commands accepted before the reset, including
+       those that the reset drops; bits 2 to 6 and 8 as the core holds
+       them, zero once the core is in reset
+     - as before the reset
+   * - while the reset acts on the ring side
+     - ``core_reset`` set and every other bit zero
+     - no reply, since ring words are dropped
+   * - after the reset
+     - the pending bits of commands accepted since; bits 2 to 6 and 8 as
+       the core holds them
+     - the same, from the read sampled at edge E + 2 on, which shows the
+       core's state as it was before the reset unless the stream changed it
+
+For a core reset, the reset acts on the ring side from the reply that
+first shows ``core_reset``. For a ring reset, the last reply before it is
+the one to the read sampled at the edge that first samples ``ring_rst_n``
+low. Releases 1.2 to 1.5 differ here, as the release notes give.
 
 Macro clocks (release 1.4)
 --------------------------

@@ -538,10 +538,12 @@ half's valid bit and pulses ``build_start`` once no group in flight holds the
 half. The builder reads six probability rows for each rate row (three contexts
 by two parts), sums the branch costs and writes the row in a granted cycle.
 When the last row is written it pulses ``build_done``, and the sequencer sets
-the valid bit. The builder spends about 44 cycles on a row (for each context
-two reads, a wait and eleven node steps, then the write), so a build takes
-about 1,400 cycles with no groups and about 1,700 cycles (1.9 us) while groups
-stream at full rate and each write waits for a free cycle (estimate).
+the valid bit. A build writes 32 rows of 44 cycles each (for each context
+two reads, a wait and eleven node steps, then a cycle before the write and
+the write). While groups stream, a row's write waits at most 16 cycles for a
+cycle without a lane read, and each probability write that arrives during
+the build delays one builder read by a cycle. So a build ends within 1,930
+``clk`` cycles of its start, plus one cycle for each such write.
 
 A swap waits for a running build to end. It then takes effect at once if no
 group is open, otherwise at the edge that samples the open group's last beat,
@@ -551,9 +553,9 @@ current half. The quantizer marks no frame boundary, so a group boundary is
 the only point at which a swap cannot split a group between two tables.
 
 Commands must not stall the bridge FIFO, because probability writes keep
-arriving behind them. The sequencer therefore holds a waiting build and a
-waiting swap as flags, together with their order, and takes the next FIFO
-entry in the following cycle. A clear acts when it reaches the sequencer.
+arriving behind them. The sequencer therefore holds up to eight waiting
+builds and swaps in order, and takes the next FIFO entry in the following
+cycle. A clear acts when it reaches the sequencer.
 It touches only the sticky bits, so it does not wait behind a waiting build
 or swap.
 
@@ -587,11 +589,12 @@ registers are reset.
    * - ``rst_n``
      - ``clk``
      - ``rst``
-     - the core, the bridge's core half
+     - the core, the staging register, the FIFO's read side
    * - ``rst_n``
      - ``ring_clk``
      - ``core_rst_ring``
-     - the bridge's ring half, the pending bits
+     - the bridge's ring half, the pending bits, the ring side of the state
+       handshake
    * - ``ring_rst_n``
      - ``ring_clk``
      - ``ring_rst``
@@ -599,7 +602,26 @@ registers are reset.
    * - ``ring_rst_n``
      - ``clk``
      - ``ring_rst_core``
-     - the bridge's core half
+     - the FIFO's read side
+   * - either, back from the ring half
+     - ``clk``
+     - ``ring_side_rst_core``
+     - the FIFO's read side, the completion counts, the core side of the
+       counts handshake
+   * - ``rst_n``, back from the ring half
+     - ``clk``
+     - ``state_source_rst``
+     - the core side of the state handshake
+
+The ring half of the bridge takes either reset as ``ring_side_rst``. It is
+registered on ``ring_clk`` and synchronized back into ``clk`` as
+``ring_side_rst_core``, and ``core_rst_ring`` likewise as
+``state_source_rst``. The core half of the bridge is in reset from the first
+of ``rst``, ``ring_rst_core`` and ``ring_side_rst_core`` to the last of
+them, so it enters reset before the ring half and leaves it after. Each of
+the two status handshakes is reset on the ring side first and on the core
+side a ring period and two or three core periods later, and released in the
+same order (section Crossings).
 
 The minimum length of 25 ns for either reset comes from the slower domain and
 from the bridge, which must clear on both sides. The ring half of the bridge
@@ -611,11 +633,21 @@ takes the reset at most four ring periods (20 ns) after the input falls:
 
 The core half must stay in reset until its synchronized copy of the ring
 half's pointer has settled, three core periods (3.3 ns) later. The core half
-leaves reset two core edges (2.2 ns) after the input rises. The input must
+leaves reset no earlier than two core edges (2.2 ns) after the input rises.
+The input must
 therefore be low for at least 20 + 3.3 - 2.2 = 21.1 ns, which we round up to
 five ring periods, 25 ns. The same count holds for ``rst_n`` alone, with
 ``core_rst_ring`` clearing the ring half. The core domain itself takes a reset
 within four core periods (4.4 ns).
+
+The ring side of each status handshake must stay in reset until its request
+synchronizer shows the request that the core side's reset cleared. The core
+side's reset arrives at most one ring period and three core periods (8.3 ns)
+after the ring side's, and clears the request on the next core edge
+(9.4 ns). The request synchronizer shows it from the fourth ring edge after
+the ring side took the reset (20 ns), allowing one edge for metastability.
+A 25 ns input keeps the synchronized reset high for at least four ring
+periods, which covers this.
 
 Crossings
 ~~~~~~~~~
@@ -626,10 +658,14 @@ synchronizers:
 - a Gray-pointer FIFO carries probability writes and commands from the ring
   side to the core side, and the core takes one entry a cycle
 - the staging register for pieces 0 to 2 sits on the core side
-- ``core_status`` crosses to the ring side by a toggle handshake, and the
-  interface note allows it to be 40 ring cycles old
+- the core's state (``core_status`` and ``command_overflow``) crosses to
+  the ring side by a toggle handshake that only the core reset clears, so
+  it keeps crossing through a ring reset. The interface note allows it to
+  be 40 ring cycles old.
+- the completion counts cross by a second toggle handshake, which either
+  reset clears
 - the pending bits live on the ring side. They are set when the node pushes
-  a build or swap and cleared when ``build_done`` or ``swap_done`` comes back.
+  a build or swap and cleared when the count of its kind comes back.
 
 Every crossing path has a maximum delay and no hold check. We do not declare
 the clocks asynchronous groups, because the order in which the bits of one
@@ -654,10 +690,21 @@ on the next core edge, the second flop one core period later, and the read
 data register takes the entry one core period after that. The entry
 therefore has at least two core periods (2.222 ns) less the skew between the
 two trees, which is under 100 ps. Its bound of one core period (1.111 ns),
-with clock latency ignored, leaves more than a period of margin. The held
-status word changes only with the request toggle and is sampled at least two
-ring periods (10 ns) later, so the same bound covers it. In shift mode both
-clocks run at 100 MHz, and every crossing keeps the bound of 1.111 ns.
+with clock latency ignored, leaves more than a period of margin. A held
+status word changes only with its request toggle, or when the core side's
+reset clears it while the ring side holds its destination in reset until
+the request synchronizer shows the cleared toggle. Either way it is loaded
+at least two ring periods (10 ns) after it changes, so the same bound
+covers it. In shift mode both clocks run at 100 MHz, and every crossing
+keeps the bound of 1.111 ns.
+
+The completion counts are cleared on the core side only under
+``ring_side_rst_core``, while the ring side holds its issued counts and its
+copy of the completion counts at zero, so no count that predates a reset
+reaches the ring side after it. Commands that the sequencer took before a
+ring reset are counted off as stale when they finish. Releases 1.2 to 1.5
+reset both halves of one status handshake with each domain's own
+synchronized resets, which act at different times (release notes).
 
 Scan
 ----
