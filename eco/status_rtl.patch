@@ -1,8 +1,8 @@
 diff --git a/rtl/ring_bridge.sv b/rtl/ring_bridge.sv
-index 2b2444b..22fcef2 100644
+index 2b2444b..9cbbef3 100644
 --- a/rtl/ring_bridge.sv
 +++ b/rtl/ring_bridge.sv
-@@ -30,12 +30,16 @@ module ring_bridge (
+@@ -30,12 +30,18 @@ module ring_bridge (
  
    localparam int ENTRY_BITS = 27;  // {command, row, piece, data}
    localparam int COUNT_BITS = 4;
@@ -12,6 +12,8 @@ index 2b2444b..22fcef2 100644
    localparam logic [2:0] COMMAND_BUILD = 3'd1;
    localparam logic [2:0] COMMAND_SWAP = 3'd2;
  
++  localparam logic [8:0] STATUS_CORE_RESET = 9'h080;
++
    logic                    ring_side_rst;
 +  logic                    ring_side_rst_q;
 +  logic                    core_rst_ring_q;
@@ -20,7 +22,7 @@ index 2b2444b..22fcef2 100644
    logic                    core_side_rst;
  
    logic [ENTRY_BITS-1:0]   push_entry;
-@@ -62,10 +66,7 @@ module ring_bridge (
+@@ -62,10 +68,7 @@ module ring_bridge (
    logic [COUNT_BITS-1:0]   builds_done_q;
    logic [COUNT_BITS-1:0]   swaps_done_q;
  
@@ -32,7 +34,7 @@ index 2b2444b..22fcef2 100644
    logic [COUNT_BITS-1:0]   ring_builds_done;
    logic [COUNT_BITS-1:0]   ring_swaps_done;
  
-@@ -74,9 +75,31 @@ module ring_bridge (
+@@ -74,9 +77,31 @@ module ring_bridge (
    logic [COUNT_BITS-1:0]   swaps_issued_q;
    logic                    push_accept;
  
@@ -66,7 +68,7 @@ index 2b2444b..22fcef2 100644
  
    // RING TO CORE FIFO
    assign push_entry = {(push_data[31:30] == 2'b01), push_data[29:22], push_data[21:20], push_data[15:0]};
-@@ -159,17 +182,18 @@ module ring_bridge (
+@@ -159,17 +184,18 @@ module ring_bridge (
      end
    end
  
@@ -91,7 +93,7 @@ index 2b2444b..22fcef2 100644
      end else begin
        if (build_done && stale_builds_q != '0) begin
          stale_builds_q <= stale_builds_q - 1'b1;
-@@ -185,24 +209,33 @@ module ring_bridge (
+@@ -185,24 +211,33 @@ module ring_bridge (
    end
  
    // STATUS TO THE RING
@@ -136,18 +138,25 @@ index 2b2444b..22fcef2 100644
  
    // PENDING BITS
    // A pending bit is set at the edge that accepts the command and stays set until the core
-@@ -226,9 +259,9 @@ module ring_bridge (
+@@ -226,10 +261,13 @@ module ring_bridge (
      end
    end
  
 -  assign status = {ring_command_overflow,
-+  assign status = {ring_state[STATE_BITS-1],
-                    core_rst_ring,
+-                   core_rst_ring,
 -                   ring_core_status,
-+                   ring_state[STATE_BITS-2:0],
-                    swaps_issued_q != ring_swaps_done,
-                    builds_issued_q != ring_builds_done};
+-                   swaps_issued_q != ring_swaps_done,
+-                   builds_issued_q != ring_builds_done};
++  // core_rst_ring clears the registers behind the other bits only at the next ring edge, so
++  // they are masked while it is high and every reply that shows core_reset shows them zero.
++  assign status = core_rst_ring ? STATUS_CORE_RESET
++                                : {ring_state[STATE_BITS-1],
++                                   1'b0,
++                                   ring_state[STATE_BITS-2:0],
++                                   swaps_issued_q != ring_swaps_done,
++                                   builds_issued_q != ring_builds_done};
  
+ endmodule
 diff --git a/rtl/status_handshake.sv b/rtl/status_handshake.sv
 index bdbe1c5..2feb73c 100644
 --- a/rtl/status_handshake.sv
