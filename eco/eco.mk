@@ -11,7 +11,7 @@ endif
 # Release 1.6's status bridge and its tests follow the gates' patch and come
 # ahead of the speed grade's test patch, whose lines they leave in place
 ifneq ($(filter $(PATCH_RELEASE),1_6 1_6_1000),)
-ECO_PATCHES += eco/status_rtl.patch
+ECO_PATCHES += eco/status_rtl.patch eco/status_tb.patch
 endif
 # The speed grade's own patches follow
 RELEASE_1_5_PATCHES := eco/grade_tb.patch
