@@ -254,15 +254,19 @@ signoff: handoff $(ECO_DESIGN)
 ci-bench: $(ECO_DESIGN)
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
+# The test command. The benches run on release 1.2, on release 1.3's copy
+# and on both parts of release 1.6, whose copies take every patch of
+# releases 1.4 and 1.5 too, and the flow places the 1.2 outline and the
+# 1,000 MHz part.
 ci:
 	$(MAKE) --no-print-directory lint
 	$(MAKE) -C model all check
 	$(MAKE) --no-print-directory ci-bench
 	$(MAKE) --no-print-directory RELEASE=1_3 lint ci-bench
-	$(MAKE) --no-print-directory RELEASE=1_4 lint ci-bench
-	$(MAKE) --no-print-directory RELEASE=1_5 lint ci-bench
+	$(MAKE) --no-print-directory RELEASE=1_6 lint ci-bench
+	$(MAKE) --no-print-directory RELEASE=1_6_1000 lint ci-bench
 	$(MAKE) --no-print-directory ci-place
-	$(MAKE) --no-print-directory RELEASE=1_5 ci-place
+	$(MAKE) --no-print-directory RELEASE=1_6_1000 ci-place
 
 # Synthesis, the flow through placement, equivalence of the placed netlist,
 # early sign-off and the floorplan check, each on the same placed design
