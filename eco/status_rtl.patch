@@ -1,8 +1,14 @@
 diff --git a/rtl/ring_bridge.sv b/rtl/ring_bridge.sv
-index 2b2444b..9cbbef3 100644
+index 2b2444b..7f39b3f 100644
 --- a/rtl/ring_bridge.sv
 +++ b/rtl/ring_bridge.sv
-@@ -30,12 +30,18 @@ module ring_bridge (
+@@ -25,17 +25,24 @@ module ring_bridge (
+   input  logic [4:0]  core_status,  // {no_table, malformed, next_valid, current_valid, current_half}
+   input  logic        build_done,
+   input  logic        swap_done,
++  input  logic        command_dropped,
+   input  logic        command_overflow
+ );
  
    localparam int ENTRY_BITS = 27;  // {command, row, piece, data}
    localparam int COUNT_BITS = 4;
@@ -22,7 +28,7 @@ index 2b2444b..9cbbef3 100644
    logic                    core_side_rst;
  
    logic [ENTRY_BITS-1:0]   push_entry;
-@@ -62,10 +68,7 @@ module ring_bridge (
+@@ -62,10 +69,7 @@ module ring_bridge (
    logic [COUNT_BITS-1:0]   builds_done_q;
    logic [COUNT_BITS-1:0]   swaps_done_q;
  
@@ -34,7 +40,7 @@ index 2b2444b..9cbbef3 100644
    logic [COUNT_BITS-1:0]   ring_builds_done;
    logic [COUNT_BITS-1:0]   ring_swaps_done;
  
-@@ -74,9 +77,31 @@ module ring_bridge (
+@@ -74,9 +78,31 @@ module ring_bridge (
    logic [COUNT_BITS-1:0]   swaps_issued_q;
    logic                    push_accept;
  
@@ -68,7 +74,18 @@ index 2b2444b..9cbbef3 100644
  
    // RING TO CORE FIFO
    assign push_entry = {(push_data[31:30] == 2'b01), push_data[29:22], push_data[21:20], push_data[15:0]};
-@@ -159,17 +184,18 @@ module ring_bridge (
+@@ -136,7 +162,9 @@ module ring_bridge (
+ 
+   // COMPLETION COUNTS
+   // Commands that the sequencer took before a ring reset can finish after it. Their completions
+-  // are counted off as stale, so they never clear a pending bit of a later command.
++  // are counted off as stale, so they never clear a pending bit of a later command. A drop is
++  // never stale, because every command taken before the reset was dropped or queued before the
++  // counts were cleared, so a drop after that belongs to a command accepted after the reset.
+   assign build_received = cmd_valid && (cmd_code == COMMAND_BUILD);
+   assign swap_received = cmd_valid && (cmd_code == COMMAND_SWAP);
+   assign builds_in_sequencer_next = builds_in_sequencer_q + COUNT_BITS'(build_received) - COUNT_BITS'(build_done);
+@@ -159,24 +187,25 @@ module ring_bridge (
      end
    end
  
@@ -91,9 +108,18 @@ index 2b2444b..9cbbef3 100644
 +      stale_builds_q <= '0;
 +      stale_swaps_q <= '0;
      end else begin
-       if (build_done && stale_builds_q != '0) begin
+-      if (build_done && stale_builds_q != '0) begin
++      if (build_done && !command_dropped && stale_builds_q != '0) begin
          stale_builds_q <= stale_builds_q - 1'b1;
-@@ -185,24 +211,33 @@ module ring_bridge (
+       end else if (build_done) begin
+         builds_done_q <= builds_done_q + 1'b1;
+       end
+-      if (swap_done && stale_swaps_q != '0) begin
++      if (swap_done && !command_dropped && stale_swaps_q != '0) begin
+         stale_swaps_q <= stale_swaps_q - 1'b1;
+       end else if (swap_done) begin
+         swaps_done_q <= swaps_done_q + 1'b1;
+@@ -185,24 +214,33 @@ module ring_bridge (
    end
  
    // STATUS TO THE RING
@@ -138,7 +164,7 @@ index 2b2444b..9cbbef3 100644
  
    // PENDING BITS
    // A pending bit is set at the edge that accepts the command and stays set until the core
-@@ -226,10 +261,13 @@ module ring_bridge (
+@@ -226,10 +264,13 @@ module ring_bridge (
      end
    end
  
@@ -157,6 +183,59 @@ index 2b2444b..9cbbef3 100644
 +                                   builds_issued_q != ring_builds_done};
  
  endmodule
+diff --git a/rtl/sequencer.sv b/rtl/sequencer.sv
+index e3bec1b..1cb8040 100644
+--- a/rtl/sequencer.sv
++++ b/rtl/sequencer.sv
+@@ -56,6 +56,7 @@ module sequencer
+   output logic [4:0]                core_status,
+   output logic                      build_done,
+   output logic                      swap_done,
++  output logic                      command_dropped,  // the build_done or swap_done of this cycle reports a drop
+   output logic                      command_overflow
+ );
+ 
+@@ -342,6 +343,7 @@ module sequencer
+   logic       build_start_q;
+   logic       build_done_q;
+   logic       swap_done_q;
++  logic       dropped_q;
+   logic       overflow_q;
+   logic       control_clk;
+ 
+@@ -364,7 +366,7 @@ module sequencer
+   clock_gate u_control_gate (
+     .clk         (clk),
+     .enable      (cmd_valid || !queue_empty || building_q || build_start_q || build_done_q || swap_done_q
+-                  || malformed || no_table || rst),
++                  || dropped_q || malformed || no_table || rst),
+     .test_enable (scan_en),
+     .gated_clk   (control_clk)
+   );
+@@ -382,6 +384,7 @@ module sequencer
+       build_start_q <= 1'b0;
+       build_done_q <= 1'b0;
+       swap_done_q <= 1'b0;
++      dropped_q <= 1'b0;
+       overflow_q <= 1'b0;
+     end else begin
+       if (accept_command) begin
+@@ -408,6 +411,7 @@ module sequencer
+         current_half_q <= !current_half_q;
+       end
+       swap_done_q <= do_swap || (drop_command && cmd_code == COMMAND_SWAP);
++      dropped_q <= drop_command;
+ 
+       if (malformed) begin
+         malformed_q <= 1'b1;
+@@ -439,6 +443,7 @@ module sequencer
+   assign build_half = build_half_q;
+   assign build_done = build_done_q;
+   assign swap_done = swap_done_q;
++  assign command_dropped = dropped_q;
+   assign command_overflow = overflow_q;
+   assign core_status = {no_table_q, malformed_q, half_valid_q[!current_half_q], half_valid_q[current_half_q], current_half_q};
+ 
 diff --git a/rtl/status_handshake.sv b/rtl/status_handshake.sv
 index bdbe1c5..2feb73c 100644
 --- a/rtl/status_handshake.sv
@@ -172,3 +251,31 @@ index bdbe1c5..2feb73c 100644
    synchronizer u_request_sync (
      .clk (destination_clk),
      .d   (request_q),
+diff --git a/rtl/trellis_optimizer.sv b/rtl/trellis_optimizer.sv
+index 2bcaedd..d78bb32 100644
+--- a/rtl/trellis_optimizer.sv
++++ b/rtl/trellis_optimizer.sv
+@@ -171,6 +171,7 @@ module trellis_optimizer (
+   logic [4:0]                core_status;
+   logic                      build_done;
+   logic                      swap_done;
++  logic                      command_dropped;
+   logic                      command_overflow;
+ 
+   sequencer u_sequencer (
+@@ -214,6 +215,7 @@ module trellis_optimizer (
+     .core_status        (core_status),
+     .build_done         (build_done),
+     .swap_done          (swap_done),
++    .command_dropped    (command_dropped),
+     .command_overflow   (command_overflow)
+   );
+ 
+@@ -423,6 +425,7 @@ module trellis_optimizer (
+     .core_status      (core_status),
+     .build_done       (build_done),
+     .swap_done        (swap_done),
++    .command_dropped  (command_dropped),
+     .command_overflow (command_overflow)
+   );
+ 
