@@ -448,7 +448,10 @@ drop in any later cycle sets it again. The core reset clears the bit and
 empties the queue. The ring reset alone leaves the bit and the queue as
 they are. Completions of commands that the sequencer took before a ring
 reset, drops included, are not counted against commands accepted after
-it. In release 1.2 a ninth build or swap overwrites the swap bit of the
+it. A command accepted after a ring reset that finds the queue still full
+of commands taken before it is dropped and reported like any other drop,
+so its pending bit clears while those commands wait (release 1.6). In
+release 1.2 a ninth build or swap overwrites the swap bit of the
 queue's head, so the head can act as the wrong kind and what later
 commands do is not defined.
 

@@ -676,13 +676,17 @@ Gray pointer changes one bit a step, so the synchronizer can only sample a
 value the pointer never held when a bit of the later step arrives ahead of
 the bit of the earlier one. That takes a spread of more than 1.111 ns between
 the arrivals of two bits, each measured from its launching edge to the clock
-at its own synchronizer flop. We bound every pointer bit and both handshake
-toggles to 555 ps, half a core period, with the latency of both clocks
-counted, in the functional mode. The spread itself is measured on the routed
-block at every corner and must also stay below 555 ps, which leaves more
-than half a core period for the synchronizer flops' setup and hold windows. The write pointer and the
-toggles step at most once every two ring periods, and the same bound covers
-them with more room.
+at its own synchronizer flop. We bound every pointer bit and both toggles
+of the state handshake to 555 ps, half a core period, with the latency of
+both clocks counted, in the functional mode. The spread itself is measured
+on the routed block at every corner and must also stay below 555 ps, which
+leaves more than half a core period for the synchronizer flops' setup and
+hold windows. The write pointer and the toggles step at most once every two
+ring periods, and the same bound covers them with more room. The toggles of
+the counts handshake keep the general bound of one core period with clock
+latency ignored. A single toggle bit has no order to keep, so the tighter
+bound would serve only uniformity, and the shared constraints would name
+cells that releases before 1.6 lack.
 
 A FIFO entry is written on the same ring edge as the pointer step that
 announces it. The step reaches the first synchronizer flop at the earliest
