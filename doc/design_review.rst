@@ -805,6 +805,56 @@ faults below needs a new layout of release 1.5.
        hold margin from the measured gap.
      - The README's open items.
 
+Review of the release 1.6 status bridge
+---------------------------------------
+
+A reader with no part in the change went through the requirements, the
+interface note's sections Status, Resets and Command queue guard, the
+specification's section Clocks, resets and crossings, the RTL patch of
+release 1.6 and the crossing entries. The cases were worked edge by edge at
+900 MHz and 1,000 MHz with one edge of metastability at each synchronizer:
+each reset alone while idle, during a build, with a swap waiting behind an
+open group and with a command in the FIFO, both resets overlapping in
+either order and in close succession, first and last commands around each
+reset, the 25 ns minimum against the handshakes' reset order, the stale
+completions, and power-up with both resets low. A simulation of the patched
+top with a synchronizer model that can miss an edge checked about 80,000
+replies a run over nine reset patterns at both clocks with no error.
+Metastable data, netlists, scan and chained instances were not checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix (or reason for none)
+     - Covering test or run
+   * - P1
+     - A group is left open, a swap and seven builds fill the queue, and a
+       ring reset of 25 ns follows. A swap accepted at E + 3 reaches the
+       full queue and is dropped, but its drop report is counted off as
+       the completion of the old swap, so ``swap_pending`` stays set for
+       as long as the group stays open (about 650 ring cycles in the
+       reader's run, with no bound).
+     - medium
+     - The sequencer marks a report that stands for a drop, and the bridge
+       counts it as a completion and never as a stale one. Every drop
+       reported after the counts are cleared belongs to a command accepted
+       after the reset.
+     - The status steps' drop steps (tb/README.rst) and run r39.
+   * - P2
+     - The specification said that both toggles of every handshake are
+       bounded to 555 ps, but the constraints bound only the state
+       handshake's.
+     - low
+     - The specification now says that the counts handshake's toggles keep
+       the general bound of one core period. A single toggle bit has no
+       order to keep, and the shared constraints would name cells that the
+       older releases lack.
+     - The specification, section Crossings.
+
 Checked and found sound
 -----------------------
 
