@@ -11,7 +11,7 @@
  +test=ring_reset +case=random +gaps=2 +seed=10
 --- a/tb/trellis_optimizer_tb.sv
 +++ b/tb/trellis_optimizer_tb.sv
-@@ -2288,6 +2288,552 @@
+@@ -2288,6 +2288,684 @@
      clear_overflow();
    endtask
  
@@ -24,18 +24,25 @@
 +  localparam logic [8:0] STATUS_SETTLED = 9'h03c;     // current_half, both halves valid, malformed
 +  localparam logic [8:0] STATUS_UNBUILT = 9'h064;     // current_half, malformed, no_table
 +  localparam logic [8:0] STATUS_IN_RESET = 9'h080;
++  localparam logic [8:0] STATUS_BOTH_VALID = 9'h018;
++  localparam logic [8:0] PENDING_BITS = 9'h003;
 +  localparam logic [8:0] CORE_BITS = 9'h17c;          // bits 2 to 6 and 8, copied from the core
 +  localparam int STATUS_LAG = 40;
 +  localparam int STATUS_OFFSETS = 16;
 +  localparam int STATUS_TAIL = 50;                    // reads judged after the first one at E + 2
 +  localparam int BUILD_LIMIT = 2000;
++  localparam int STATUS_HOLD = 300;                   // ring edges the group stays open after the dropped command
++  localparam int HANDOVER_EDGES = 4;                  // clk edges from ring edge n + 1 to the end of the earlier hand-over cycle
++  localparam int DRAIN_LIMIT = 4000;
++  localparam int STEP_ERROR_LIMIT = 6;                // failing reads printed for each step
 +
 +  localparam int STEP_RING       = 0;
 +  localparam int STEP_RING_SWAP  = 1;
 +  localparam int STEP_RING_BUILD = 2;
-+  localparam int STEP_CORE       = 3;
-+  localparam int STEP_CORE_BUILD = 4;
-+  localparam int STEP_CORE_SWAP  = 5;
++  localparam int STEP_RING_DROP  = 3;
++  localparam int STEP_CORE       = 4;
++  localparam int STEP_CORE_BUILD = 5;
++  localparam int STEP_CORE_SWAP  = 6;
 +
 +  typedef struct packed {
 +    logic [8:0] value;
@@ -62,6 +69,8 @@
 +  longint     step_open_clk = 0;          // clk edge that samples beat 0 of a group after a core reset
 +  longint     step_close_clk = 0;         // clk edge that samples the open group's last beat
 +  longint     step_done_edge = 0;         // first read whose reply shows that the build finished
++  int         step_pending_bit = SWAP_PENDING;  // pending bit of the command dropped after the reset
++  int         step_errors = 0;
 +
 +  // The reply to a word sampled at ring edge n leaves after edge n + 1.
 +  task automatic log_ring_ports();
@@ -153,6 +162,7 @@
 +  function automatic reply_choice_t after_choice(longint read_edge);
 +    reply_choice_t choice;
 +    int state;
++    longint drop_clk;
 +    case (step_kind)
 +      STEP_RING: choice = reply_choice(step_before);
 +      STEP_RING_SWAP: begin
@@ -168,6 +178,18 @@
 +        choice = reply_choice(step_before);
 +        set_lagged(choice, NEXT_VALID, 1'b0, 1'b1,
 +                   lag_state(read_edge, ring_edge_clk(step_build_edge), build_done_clk()));
++      end
++      STEP_RING_DROP: begin
++        // The command is dropped at the end of its hand-over cycle, 4 or 5 clk edges after the
++        // ring edge that follows it. Its pending bit must still show in the next read, although
++        // that reply is formed after the earlier of those edges.
++        choice = reply_choice(step_before & ~PENDING_BITS);
++        if (read_edge > step_command_edge) begin
++          drop_clk = ring_edge_clk(step_command_edge + 1) + HANDOVER_EDGES;
++          state = lag_state(read_edge, drop_clk, drop_clk + 1);
++          set_lagged(choice, step_pending_bit, 1'b1, 1'b0, read_edge == step_command_edge + 1 ? 0 : state);
++          set_lagged(choice, COMMAND_OVERFLOW, 1'b0, 1'b1, state);
++        end
 +      end
 +      STEP_CORE_SWAP: begin
 +        // The group opened after the reset finds no valid half, so it sets no_table from its
@@ -210,6 +232,13 @@
 +      reply_choices.push_back(after_choice(read_edge));
 +  endfunction
 +
++  // A step prints its first failing reads and then counts the rest in one error.
++  function automatic void step_fail(string message);
++    step_errors++;
++    if (step_errors <= STEP_ERROR_LIMIT)
++      fail(message);
++  endfunction
++
 +  function automatic void judge_reply(longint read_edge);
 +    logic [32:0] passed;
 +    string expected;
@@ -220,8 +249,8 @@
 +    replies_judged++;
 +    if (reply_choices.size() == 0) begin
 +      if (passed[32] !== 1'b0)
-+        fail($sformatf("%s: the read sampled at %s was answered with %h, expected no reply",
-+                       step_name, edge_text(read_edge), passed[31:0]));
++        step_fail($sformatf("%s: the read sampled at %s was answered with %h, expected no reply",
++                            step_name, edge_text(read_edge), passed[31:0]));
 +      return;
 +    end
 +
@@ -233,11 +262,11 @@
 +        fits = 1'b1;
 +    end
 +    if (passed[32] !== 1'b1) begin
-+      fail($sformatf("%s: the read sampled at %s got no reply, expected %s", step_name, edge_text(read_edge), expected));
++      step_fail($sformatf("%s: the read sampled at %s got no reply, expected %s", step_name, edge_text(read_edge), expected));
 +    end else if (passed[31:9] !== {KIND_REPLY, 21'h0} || !fits) begin
 +      answer = (passed[31:9] === {KIND_REPLY, 21'h0}) ? $sformatf("%03h", passed[8:0]) : $sformatf("word %h", passed[31:0]);
-+      fail($sformatf("%s: the read sampled at %s was answered with %s, expected %s",
-+                     step_name, edge_text(read_edge), answer, expected));
++      step_fail($sformatf("%s: the read sampled at %s was answered with %s, expected %s",
++                          step_name, edge_text(read_edge), answer, expected));
 +    end
 +  endfunction
 +
@@ -256,13 +285,15 @@
 +      sampled = ring_in_log.exists(read_edge) ? ring_in_log[read_edge] : 33'h0;
 +      if (read_edge == step_build_edge || read_edge == step_command_edge) begin
 +        if (sampled[32] !== 1'b1 || sampled[31:30] !== KIND_COMMAND)
-+          fail($sformatf("%s: no command sampled at %s", step_name, edge_text(read_edge)));
++          step_fail($sformatf("%s: no command sampled at %s", step_name, edge_text(read_edge)));
 +      end else if (sampled !== {1'b1, read_word(4'h0)}) begin
-+        fail($sformatf("%s: no status read sampled at %s", step_name, edge_text(read_edge)));
++        step_fail($sformatf("%s: no status read sampled at %s", step_name, edge_text(read_edge)));
 +      end else begin
 +        judge_reply(read_edge);
 +      end
 +    end
++    if (step_errors > STEP_ERROR_LIMIT)
++      fail($sformatf("%s: %0d more reads failed", step_name, step_errors - STEP_ERROR_LIMIT));
 +    resets_judged++;
 +    $display("status: %s, L = %0d, E = %0d, reads judged from L - %0d to E + %0d",
 +             step_name, step_low_edge, step_high_edge, step_low_edge - first_edge, last_edge - step_high_edge);
@@ -315,6 +346,7 @@
 +    step_open_clk = 0;
 +    step_close_clk = 0;
 +    step_done_edge = 0;
++    step_errors = 0;
 +  endfunction
 +
 +  task automatic stray_beat();
@@ -534,6 +566,103 @@
 +    expect_whole_status("after the build across the ring reset", bit_of(CURRENT_HALF) | bit_of(NEXT_VALID));
 +  endtask
 +
++  // Both halves valid and nothing waiting or sticky, from whatever the earlier steps left
++  task automatic status_drop_setup();
++    logic [25:0] status;
++    beat_queue.push_back(make_beat(1'b1, 1'b1, 1'b0, random64()));
++    beat_queue.push_back(make_beat(1'b1, 1'b0, 1'b1, random64()));
++    wait_stream_idle();
++    poll_status("the earlier commands", bit_of(BUILD_PENDING) | bit_of(SWAP_PENDING), 8'h00, 2000, status);
++    settle_status();
++    status_read(status);
++    if (!status[CURRENT_VALID]) begin
++      if (!status[NEXT_VALID])
++        build_table();
++      swap_table();
++      build_table();
++    end else if (!status[NEXT_VALID]) begin
++      build_table();
++    end
++    clear_overflow();
++  endtask
++
++  // A swap waits at the head of a full queue behind an open group, with seven builds behind it,
++  // when the ring reset comes. The command sent after the reset finds the queue full and is
++  // dropped, so its pending bit must clear while the group stays open.
++  task automatic status_ring_drop(logic [2:0] code);
++    int group;
++    longint first_edge;
++    longint last_edge;
++    longint sent_clk;
++    longint deadline;
++    logic [25:0] status;
++    logic [8:0] settled;
++    bit build_seen;
++    string what;
++    real offset_ns;
++    what = (code == COMMAND_SWAP) ? "swap" : "build";
++    settle_status();
++    status_read(status);
++    settled = STATUS_BOTH_VALID | (9'(status[CURRENT_HALF]) << CURRENT_HALF);
++    if (status !== {17'h0, settled})
++      fail($sformatf("status before the %s dropped after a ring reset: %03h, expected %03h", what, status, settled));
++
++    // beat 0 alone, so that the swap waits for the rest of the group
++    group = random_range(0, group_total - 1);
++    beat_queue.push_back(make_beat(1'b1, 1'b1, 1'b0, group_beat(group, 0)));
++    wait_stream_idle();
++    send_commands("sbbbbbbb");
++    expect_settled("with eight commands behind an open group", bit_of(BUILD_PENDING) | bit_of(SWAP_PENDING),
++                   bit_of(BUILD_PENDING) | bit_of(SWAP_PENDING), 1'b0);
++
++    offset_ns = reset_offset(random_range(0, STATUS_OFFSETS - 1));
++    begin_step(STEP_RING_DROP, $sformatf("ring reset with the queue full and a %s after it, %0.4f ns after a ring edge",
++               what, offset_ns), settled | PENDING_BITS);
++    step_pending_bit = (code == COMMAND_SWAP) ? SWAP_PENDING : BUILD_PENDING;
++    start_reads(first_edge);
++    wait_ring_edge(first_edge + 6);
++    timed_reset(1'b0, offset_ns);
++
++    // The build goes out at E + 2, the first edge that the interface note allows. The swap goes
++    // one edge later, so that the read at E + 2 shows both old pending bits cleared.
++    feed_command = command_word(code);
++    feed_command_edge = step_high_edge + (code == COMMAND_SWAP ? 3 : 2);
++    step_command_edge = feed_command_edge;
++    overflow_window(1'b1, step_command_edge + OVERFLOW_GRACE);
++    last_edge = step_command_edge + STATUS_HOLD;
++    stop_reads(last_edge);
++    judge_step(first_edge, last_edge);
++
++    // The old swap acts on the last beat and the seven builds follow.
++    /*verilator unroll_disable*/
++    for (int j = 1; j < BEATS - 1; j++)
++      beat_queue.push_back(make_beat(1'b1, 1'b0, 1'b0, group_beat(group, j)));
++    close_group(group, TABLE_A | TABLE_B);
++    wait_stream_idle();
++    wait_clk(4);
++
++    // A swap behind the builds clears its pending bit only once they have all finished. No build
++    // was accepted after the reset, so no reply on the way may show one pending.
++    command_with_read(COMMAND_SWAP, SWAP_PENDING, "swap behind the old builds", sent_clk);
++    deadline = ring_count + DRAIN_LIMIT;
++    build_seen = 1'b0;
++    do begin
++      wait_ring(2);
++      status_read(status);
++      if (status[BUILD_PENDING] && !build_seen) begin
++        fail($sformatf("%s: a build pending while the old builds drain: %s", step_name, status_text(status)));
++        build_seen = 1'b1;
++      end
++    end while (status[SWAP_PENDING] && ring_count < deadline);
++    if (status[SWAP_PENDING])
++      fail($sformatf("%s: the swap behind the old builds still pending after %0d ring cycles", step_name, DRAIN_LIMIT));
++    $display("status: the swap behind the old builds showed done %0d clk edges after its ring edge", clk_count - sent_clk);
++    drain_results();
++    expect_whole_status($sformatf("after the old commands and the %s dropped after the ring reset", what),
++                        settled | (9'(1) << COMMAND_OVERFLOW));
++    clear_overflow();
++  endtask
++
 +  task automatic status_resets();
 +    real start_ns;
 +    start_ns = $realtime;
@@ -557,6 +686,9 @@
 +    status_restore(1'b1);
 +    status_core_swap();
 +    status_ring_build();
++    status_drop_setup();
++    status_ring_drop(COMMAND_SWAP);
++    status_ring_drop(COMMAND_BUILD);
 +    $display("status: %0d resets, %0d reads judged in %0.1f us", resets_judged, replies_judged,
 +             ($realtime - start_ns) / 1000.0);
 +  endtask
@@ -564,7 +696,7 @@
    // MAIN
    initial begin
      string plusarg_text;
-@@ -2304,6 +2850,7 @@
+@@ -2304,6 +2982,7 @@
      void'($value$plusargs("gaps=%d", gap_limit));
      require_coverage = $test$plusargs("cover");
      guard_steps = $test$plusargs("guard");
@@ -572,7 +704,7 @@
      void'($value$plusargs("steps=%d", sweep_steps));
      void'($value$plusargs("period_ns=%f", period_ns));
      void'($value$plusargs("watchdog_us=%f", watchdog_us));
-@@ -2361,6 +2908,8 @@
+@@ -2361,6 +3040,8 @@
          "both_resets": guard_both_resets();
          default:       fail($sformatf("test %s has no guard steps", test_name));
        endcase
