@@ -101,3 +101,37 @@ trellis_optimizer-1_5,setup_slack_ns,0.025149
 trellis_optimizer-1_5,synth_cells,58571
 trellis_optimizer-1_5,timed_endpoints,37688
 trellis_optimizer-1_5,wire_length_um,352410
+trellis_optimizer-1_6,bench_group_latency_cycles,49
+trellis_optimizer-1_6,bench_lane_block_cycles,18
+trellis_optimizer-1_6,bench_stream_end_ns,10657
+trellis_optimizer-1_6,bench_stream_start_ns,5799
+trellis_optimizer-1_6,cell_area_um2,8900.39
+trellis_optimizer-1_6,core_area_um2,24499.1
+trellis_optimizer-1_6,die_area_um2,25194.2
+trellis_optimizer-1_6,excepted_endpoints,22011
+trellis_optimizer-1_6,exceptions,12
+trellis_optimizer-1_6,hold_slack_ns,0.009633
+trellis_optimizer-1_6,max_delays_ns,11.666
+trellis_optimizer-1_6,period_ns,1.111
+trellis_optimizer-1_6,power_mw,23.2251
+trellis_optimizer-1_6,setup_slack_ns,0.025049
+trellis_optimizer-1_6,synth_cells,58400
+trellis_optimizer-1_6,timed_endpoints,37759
+trellis_optimizer-1_6,wire_length_um,338497
+trellis_optimizer-1_6_1000,bench_group_latency_cycles,49
+trellis_optimizer-1_6_1000,bench_lane_block_cycles,18
+trellis_optimizer-1_6_1000,bench_stream_end_ns,10006
+trellis_optimizer-1_6_1000,bench_stream_start_ns,5634
+trellis_optimizer-1_6_1000,cell_area_um2,9045.84
+trellis_optimizer-1_6_1000,core_area_um2,24499.1
+trellis_optimizer-1_6_1000,die_area_um2,25194.2
+trellis_optimizer-1_6_1000,excepted_endpoints,22011
+trellis_optimizer-1_6_1000,exceptions,12
+trellis_optimizer-1_6_1000,hold_slack_ns,0.010071
+trellis_optimizer-1_6_1000,max_delays_ns,11.5
+trellis_optimizer-1_6_1000,period_ns,1
+trellis_optimizer-1_6_1000,power_mw,24.5547
+trellis_optimizer-1_6_1000,setup_slack_ns,0.025133
+trellis_optimizer-1_6_1000,synth_cells,59339
+trellis_optimizer-1_6_1000,timed_endpoints,37759
+trellis_optimizer-1_6_1000,wire_length_um,359232
