@@ -37,3 +37,4 @@ r35_trial_1_5_enables,2026-12-26,5c09a31,global route,0.014,0.000,0.010,0,,13858
 r36_ci_1_5,2026-12-26,489000d,placement,,,,,,,,CI places release 1.5 through stitching with equivalence early sign-off and floorplan check; four broken inputs each fail it; an open ground had passed the placement of 1.2 and 1.5 until the supply item of the floorplan check
 r37_window_1_5,2026-12-26,15e81ed,streaming-window power,,,,,,,,release 1.5 rebuilt and held to r29's views; streaming-window power 41.23 mW at 1.000 GHz against 37.48 mW for 1.4 and 42.13 mW for 1.3; no limit
 r38_releases_at_1_5_1,2026-12-26,15e81ed,hand-off views,,,,,,,,releases 1.4 1.3 1.2 1.1 and 1.0 rebuilt from release 1.5.1's code; every view equal to r23's r19's r15's r12's and r10's; sign-off not run
+r39_status_bridge_1_6,2026-12-27,eb03dc2,sign-off,0.025,0.000,0.010,0,0,9046,65581,release 1.6 development: status bridge reset in order (two handshakes and returned resets) then the masked first core_reset reply and the drop mark; 1000 MHz part SIGNOFF PASS setup +25.1 ps hold FF +10.1 ps 24.55 mW; 900 MHz part SIGNOFF PASS setup +25.0 ps hold FF +9.6 ps 23.23 mW 8900.4 um2 64855 cells (figures of the 1000 MHz part in the columns)
