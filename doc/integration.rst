@@ -6,21 +6,54 @@ row, abutted west to east. Each instance has its own quantizer stream on the
 north edge and its own token packer stream on the south edge, and the four
 share one register ring that passes through them from west to east. The
 ports and formats are in the interface note, and the pin placement is in the
-specification, section Floorplan. This note describes releases 1.5 and 1.4, the two parts to integrate:
-release 1.5 runs ``clk`` at 1,000 MHz and release 1.4 at 900 MHz. They
-have the same function, ports, pin order, LEF abstract and cycle behaviour,
-so each is a drop-in for the other, and either takes release 1.3's place in
-a chip without change. Each has its own Liberty views. Release 1.4 is a new
-layout of release 1.3's function, the command-queue guard included, with
-each macro clock pin behind a clock gate of its own, and release 1.5 is its
-function laid out again for 1.000 ns. Figures of release 1.5 name runs r28,
-r29 and r37, and those of release 1.4 runs r23 and r24. Figures that release
-1.4 shares with 1.3 and 1.2 (outline, pins, grid) name run r14, the whole
-sign-off of the 1.2 outline, which the release run r15 repeated. Release
-1.3's change is described below for a chip that taped out release 1.2.
-Releases 1.3, 1.2, 1.1 and 1.0 are kept so that they can be rebuilt, and
-their figures are in their own run records (r18 to r21, r14 to r17, r11 to
-r13, r09 and r10).
+specification, section Floorplan. This note describes the two parts of
+release 1.6 to integrate: the 1,000 MHz part (views in ``handoff/1_6_1000``)
+and the 900 MHz part (views in ``handoff/1_6``). They have the same
+function, ports, pin order, LEF abstract and cycle behaviour, so each is a
+drop-in for the other, and either takes the place of release 1.3, 1.4 or
+1.5 in a chip without change. Each has its own Liberty views. Release 1.6
+is releases 1.5 and 1.4 with the status bridge mended, laid out again with
+their stages, and its figures name runs r39 and r40 and r41. Releases 1.5 and
+1.4 are described below as they were handed off, with the status fault of
+section Release 1.6. Figures that the parts share with releases 1.3 and 1.2
+(outline, pins, grid) name run r14, the whole sign-off of the 1.2 outline,
+which the release run r15 repeated. Release 1.3's change is described
+below for a chip that taped out release 1.2. Releases 1.3, 1.2, 1.1 and
+1.0 are kept so that they can be rebuilt, and their figures are in their
+own run records (r18 to r21, r14 to r17, r11 to r13, r09 and r10).
+
+Release 1.6
+-----------
+
+For the chip, release 1.6 differs from releases 1.5 and 1.4 in these ways:
+
+- The status replies around a reset of either side alone show only the
+  pending bits of commands that were accepted and have not acted, and the
+  core's state within the 40 ring cycles of the interface note. The
+  interface note's section Resets gives the replies across each reset. In
+  releases 1.2 to 1.5 the reply to the read at E + 2 after a ring reset
+  read 000, and replies just before ``core_reset`` showed could show
+  pending bits with nothing pending, so a controller that resent a swap
+  whose effect did not show could exchange the halves back.
+- A build or swap accepted after a ring reset that finds the queue still
+  full of older commands is dropped and clears its pending bit, as any
+  drop does.
+- Ports, pin order, abstract, results, cycle counts and the command rules
+  are those of releases 1.4 and 1.5, and the chip's control stays as it is.
+  The Liberty views are new and all masks differ.
+- The 1,000 MHz part takes 24.55 mW on the sign-off workload at SS and
+  41.16 mW over the streaming window. The 900 MHz part takes 23.23 mW and
+  37.45 mW. Setup at SS is +25.1 ps and +25.0 ps, and hold at FF +10.1 ps and
+  +9.6 ps. Clock insertion on ``clk`` at SS is 251.0 ps and 253.9 ps, and
+  skew 27.3 ps and 26.1 ps, the seven macro clock pins included.
+- All 36 spare flip-flops and 128 spare gates are free at release 1.2's
+  places. In the 1,000 MHz part each lane lies within 19.9 um of its spare
+  cluster. In the 900 MHz part lanes 1 and 2 lie 50.3 and 52.7 um from
+  theirs, so a metal-only change there needs longer wires.
+- In flat timing of two abutted 900 MHz copies the ring hop has up to
+  21.9 ps less setup slack than the Liberty views give (at SS), on
+  ``ring_in_valid``, against 4.36 ns of slack. The 1,000 MHz part's views
+  are within 6.3 ps.
 
 Release 1.5
 -----------

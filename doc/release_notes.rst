@@ -1,6 +1,155 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 of ``trellis_optimizer`` mends the status that the ring reads
+around a reset of one side alone, in both parts that the chip integrates:
+the 900 MHz part (``RELEASE=1_6``, signed off as ``trellis_optimizer-1_6``
+against the base limits) and the 1,000 MHz part (``RELEASE=1_6_1000``,
+``trellis_optimizer-1_6_1000`` against the speed grade's limits). Each
+replaces the part of the same clock, release 1.4 or 1.5, with the same
+ports, pin order, abstract and cycle behaviour. Release 1.6 is commit
+``ed281c6``, signed off by runs r40 and r41 with the release bars from a
+clean checkout. Its development runs are r39.
+
+What changed against 1.4 and 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The status replies around a reset. In releases 1.2 to 1.5 the core's
+  state and the completion counts cross in one handshake whose two halves
+  are reset by each domain's own synchronized resets, which act at
+  different times. Around a ring reset alone the reply to the read at E + 2
+  read 000 instead of the core's state, and the reply at the edge that
+  first sampled ``ring_rst_n`` low could show ``swap_pending``. Around a
+  core reset alone, the replies just before ``core_reset`` showed could
+  show both pending bits with nothing pending. A controller that followed
+  the integration note could then send a swap again and exchange the
+  halves back. Release 1.6 carries the two in separate handshakes, each
+  reset on the ring side first and on the core side only when the ring
+  side's reset, synchronized back, arrives. The interface note's section
+  Resets gives what each reply shows across each reset.
+- A build or swap accepted after a ring reset that finds the queue still
+  full of older commands is dropped and clears its pending bit like any
+  drop. In release 1.5 and 1.4 its pending bit stayed set until the last
+  older command of its kind acted.
+- RTL: ``eco/status_rtl.patch`` after the gates' patch (the bridge, the
+  handshake's comment, the sequencer's drop mark and the top's wiring).
+  Tests: ``eco/status_tb.patch``, the status steps on the ``core_reset``
+  run, which fail on releases 1.4 and 1.5's RTL (39 and 38 errors).
+- Layout: new runs of release 1.4's and release 1.5's stages, unchanged.
+  The abstract and pin order equal release 1.3's. The Liberty views are
+  new and all masks differ.
+
+Views handed off
+~~~~~~~~~~~~~~~~
+
+The views in handoff/1_6 (900 MHz) and handoff/1_6_1000 (1,000 MHz) are
+release 1.6's. ``make RELEASE=1_6 handoff`` and ``make RELEASE=1_6_1000
+handoff`` build the rest.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 1,000 MHz part
+     - 900 MHz part
+   * - core clock, setup at SS
+     - 1.000 ns, 30 ps uncertainty; 1.111 ns, 33.3 ps
+     - +25.1 ps
+     - +25.0 ps
+   * - hold, SS / TT / FF
+     - 8 ps uncertainty
+     - +28.3 / +16.6 / +10.1 ps
+     - +23.4 / +18.1 / +9.6 ps
+   * - power, workload at SS
+     - 28.0 mW
+     - 24.55 mW at 1.000 GHz
+     - 23.23 mW
+   * - power in the streaming window at SS
+     - none; below 42.13 mW for the 900 MHz part
+     - 41.16 mW at 1.000 GHz (run r40)
+     - 37.45 mW (run r41)
+   * - placed cells, cell area
+     - 65,500 and 8,950 um2 for the 900 MHz part
+     - 65,581, 9,045.8 um2
+     - 64,855, 8,900.4 um2
+   * - utilization at the floorplan (own check)
+     - 53.5% to 54.5%
+     - 54.84%, missed
+     - 54.19%
+   * - abstract and pin order
+     - release 1.3's, byte for byte
+     - equal
+     - equal
+   * - clock insertion and skew at SS, macro pins included
+     - 350 ps, 80 ps
+     - clk 251.0 and 27.3 ps, ring_clk 200.3 and 9.6 ps
+     - clk 253.9 and 26.1 ps, ring_clk 218.2 and 12.5 ps
+   * - SLVT share
+     - 35%
+     - 9.8%
+     - 4.3%
+   * - crossing spread
+     - 500 ps; 555 ps
+     - 98.9 ps
+     - 101.9 ps
+   * - Liberty views against the block
+     - 10 ps
+     - 6.9 / 5.7 / 5.8 ps
+     - 6.5 / 5.4 / 5.2 ps
+   * - ring hop, flat against the views
+     - 10 ps
+     - 6.3 ps
+     - 21.9 ps at SS, 14.2 ps at TT, missed
+   * - static IR drop
+     - 3% a rail
+     - 0.64% VDD, 0.45% VSS
+     - 0.62% VDD, 0.43% VSS
+   * - spare cells (own check)
+     - all free, each cluster within 25 um of its unit
+     - 36 flops, 128 gates, at most 19.9 um
+     - all free, lanes 1 and 2 at 50.3 and 52.7 um, missed
+   * - standard-cell leakage
+     - 60% of release 1.3's for the 900 MHz part
+     - 0.673 mW
+     - 0.538 mW, 54.1%
+   * - lane rate, group latency
+     - 18 cycles, 53 cycles
+     - 18, 49 cycles
+     - 18, 49 cycles
+   * - coverage and mutants of the patched RTL
+     - 90%; 85% of 30, 70% of 20
+     - 100% lines, 99.6% branches; 90%, 85%
+     - the same
+
+Open or weak
+~~~~~~~~~~~~
+
+- Three of the project's own checks fail, while the sign-off command
+  passes both parts with the release bars (runs r40 and r41). The
+  1,000 MHz part's utilization at the floorplan is 54.84%, over the band of
+  53.5% to 54.5%, because synthesis at 1.000 ns drew 768 more cells than
+  for release 1.5's RTL. In the 900 MHz part the flat timing of the ring
+  hop reads up to 21.9 ps less setup slack than the views, and lanes 1 and
+  2 lie 50.3 and 52.7 um from their spare clusters, because release 1.4's
+  placement stage does not hold the lanes to them.
+- CI places the 900 MHz part and not the 1,000 MHz part, whose floorplan
+  check fails (run r43).
+- The 1,000 MHz part keeps release 1.5's stages, so its hold margin is
+  still 10 ps against the gap of 3.3 ps measured in release 1.5, and its
+  global route repairs setup toward a 10 ps aim.
+- The status steps judge bits 3 and 4 across a core reset at half of the
+  offsets and bit 6 at the other half, load one plane type, and cover one
+  ``clk`` phase a seed at 1.000 ns (tb/README.rst).
+- The macro figures rest on typical-only views, the DRC deck checks a draw
+  of windows, and the guard's tests and mutant draws keep their weak points.
+
 Release 1.5.1
 -------------
 

@@ -192,5 +192,35 @@ for release 1.6 (signoff/trellis_optimizer.handshake_1_6.toml). No
 mutant of either draw survives in the changed bridge or sequencer logic.
 The survivors are listed in tb/README.rst.
 
+Own checks
+----------
+
+The own checks ran after each sign-off of step c. The 900 MHz part's were
+stopped after the floorplan check to free the machine for the release
+runs, so its spare, grid and recovery checks ran only in its release run.
+Two checks failed:
+
+.. code-block:: text
+
+   1,000 MHz  FAIL utilization at the floorplan 54.84% (band 53.5% to 54.5%)
+   900 MHz    FAIL ss: the hop's setup slack is 4361.2 ps flat and 4383.1 ps from the views
+
+- The 1,000 MHz part's synthesis at 1.000 ns drew 59,339 cells and
+  12,663 um2 (macros included) for release 1.6's RTL, where release 1.5's
+  gave 58,571 cells. The RTL adds about 15 flops and two clock gates, so
+  most of the rise is the synthesis draw, which moves by about 2% with any
+  change of the text. Two trials on a copy of the synthesis script, not
+  kept: four draws kept the same build by the estimate, and the high
+  effort setting gave 12,355 um2 for a worst estimated slack of -348 ps
+  against -166 ps. Neither was taken, and the miss stands. The 900 MHz
+  part has 54.19%.
+- The 900 MHz part's ring hop reads 21.9 ps less setup slack flat than
+  from the Liberty views at SS, against the check's 10 ps. The path ends
+  at the east copy's input clock gate of the ring node, through three hold
+  cells that the hold repair put on ``ring_in_valid``, and the view's setup
+  arc for that port is the more optimistic by that much. The hop has
+  4.36 ns of slack. The 1,000 MHz part reads 6.3 ps, and release 1.4 read
+  3.0 ps.
+
 Not run here: the release bars, and the streaming-window power of either
 part, which the release runs take.

@@ -38,3 +38,7 @@ r36_ci_1_5,2026-12-26,489000d,placement,,,,,,,,CI places release 1.5 through sti
 r37_window_1_5,2026-12-26,15e81ed,streaming-window power,,,,,,,,release 1.5 rebuilt and held to r29's views; streaming-window power 41.23 mW at 1.000 GHz against 37.48 mW for 1.4 and 42.13 mW for 1.3; no limit
 r38_releases_at_1_5_1,2026-12-26,15e81ed,hand-off views,,,,,,,,releases 1.4 1.3 1.2 1.1 and 1.0 rebuilt from release 1.5.1's code; every view equal to r23's r19's r15's r12's and r10's; sign-off not run
 r39_status_bridge_1_6,2026-12-27,eb03dc2,sign-off,0.025,0.000,0.010,0,0,9046,65581,release 1.6 development: status bridge reset in order (two handshakes and returned resets) then the masked first core_reset reply and the drop mark; 1000 MHz part SIGNOFF PASS setup +25.1 ps hold FF +10.1 ps 24.55 mW; 900 MHz part SIGNOFF PASS setup +25.0 ps hold FF +9.6 ps 23.23 mW 8900.4 um2 64855 cells (figures of the 1000 MHz part in the columns)
+r40_release_1_6,2026-12-27,ed281c6,release sign-off,0.025,0.000,0.010,0,0,9046,65581,release 1.6 1000 MHz part from a clean checkout with the release bars: SIGNOFF PASS 30 passed; views equal to r39's; own checks all pass but utilization at the floorplan 54.84% over the 54.5% band; window power 41.16 mW
+r41_release_1_6,2026-12-27,ed281c6,release sign-off,0.025,0.000,0.010,0,0,8900,64855,release 1.6 900 MHz part from a clean checkout with the release bars: SIGNOFF PASS 30 passed; views equal to r39's; own checks all pass but the flat ring hop (21.9 ps from the views at SS) and lanes 1 and 2 at 50.3 and 52.7 um from their spare clusters; leakage 0.538 mW and window 37.45 mW pass the recovery check
+r42_releases_at_1_6,2026-12-27,ed281c6,hand-off views,,,,,,,,releases 1.5 1.4 1.3 1.2 1.1 and 1.0 rebuilt from release 1.6's code (1.2 and 1.3 at eb03dc2 and 1.0 at 7662ce6); every view equal to r29's r23's r19's r15's r12's and r10's; sign-off not run
+r43_ci_1_6,2026-12-27,7662ce6,placement,,,,,,,,CI at ed281c6 failed on the 1000 MHz part's floorplan utilization; CI placing the 900 MHz part passed at 7662ce6 in 27 min 34 s beside other runs
