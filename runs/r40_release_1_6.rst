@@ -85,7 +85,8 @@ with the supply pins, the track grid (884 of 884 pins) and, for the
 within 19.9 um of its spare cluster, and the flat timing of the ring hop
 is within 6.3 ps of the views. ``make checks-selftest`` exited 0 for the
 1,000 MHz part after 1,122 s, every own check failing its broken input.
-SELFTEST41REC
+For the 900 MHz part it exited 0 after 1,156 s, the recovery check's
+self-test among them.
 
 Streaming-window power
 ----------------------

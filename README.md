@@ -74,7 +74,7 @@ settings alone move the count by half.
   record and rebuilt checks passed, and the views equal those of the
   development runs r39 (runs/r40_release_1_6.rst).
 - The own checks ran after each sign-off, and each self-test failed its
-  broken input (r40; SELFTEST41). Every own check passed but three: the
+  broken input (runs r40 and r41). Every own check passed but three: the
   1,000 MHz part's utilization at the floorplan, and the 900 MHz part's
   flat timing of the ring hop and its spare clusters of lanes 1 and 2
   (section Open or weak). So release 1.6 is signed off by the sign-off
