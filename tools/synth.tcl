@@ -48,8 +48,13 @@ if {[llength $clock_gates]} {
 }
 
 # SYNTHESIS
+# SYNTH_EFFORT raises the effort for a release that asks for it
+set synth_options {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  lappend synth_options -effort $::env(SYNTH_EFFORT)
+}
 file mkdir $out_dir
-synthesize -stages $out_dir/stages
+synthesize -stages $out_dir/stages {*}$synth_options
 
 # REPORTS
 report_results > $out_dir/results.txt

@@ -10,8 +10,15 @@ SS_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA
 MACRO_LIBS = $(foreach macro,fakeregfile_64x64 fakeram_256x64 fakeram7_64x256 fakeram7_128x64,$(ASAP7_LIB_DIR)/$(macro).lib)
 
 # SYNTHESIS
+# Release 1.7's 1,000 MHz part is synthesized at high effort, which builds
+# at medium too and keeps the better by the layout estimate. Its netlist
+# at medium effort lies over the floorplan's utilization band.
+ifeq ($(RELEASE),1_7_1000)
+SYNTH_EFFORT := high
+endif
+
 # Arguments: output folder, SDC, RTL files
-synth_command = THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(TOP) $(1) $(2) $(3)
+synth_command = THREADS=$(THREADS) $(if $(SYNTH_EFFORT),SYNTH_EFFORT=$(SYNTH_EFFORT) )$(SYNTH) tools/synth.tcl $(TOP) $(1) $(2) $(3)
 
 # SIMULATION
 # Arguments: file list, top, plusargs
