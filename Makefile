@@ -16,12 +16,15 @@ endif
 # clocks gated. Release 1.5 is release 1.4's function at a core clock of
 # 1.000 ns, with constraints and layout stages of its own. Release 1.6 has
 # two parts with the status bridge's resets in order: 1_6 at 900 MHz on
-# release 1.4's stages, and 1_6_1000 at 1.000 ns on release 1.5's. All
-# build on the 1.2 outline in build/RELEASE, from a copy of the RTL and
-# testbench to which the patches of eco/ are applied.
+# release 1.4's stages, and 1_6_1000 at 1.000 ns on release 1.5's.
+# Release 1.7 lays out release 1.6's function again in two parts, 1_7 and
+# 1_7_1000, on the stages of release 1.4 and 1.5 as release 1.6 does, with
+# release 1.5's lane placement and a tree stage of its own that buffers the
+# ring ports. All build on the 1.2 outline in build/RELEASE, from a copy of
+# the RTL and testbench to which the patches of eco/ are applied.
 ECO_RELEASES := 1_3
-LAYOUT_RELEASES := 1_4 1_5 1_6 1_6_1000
-FAST_RELEASES := 1_5 1_6_1000
+LAYOUT_RELEASES := 1_4 1_5 1_6 1_6_1000 1_7 1_7_1000
+FAST_RELEASES := 1_5 1_6_1000 1_7_1000
 RELEASE ?= $(OUTLINE)
 ifneq ($(filter $(RELEASE),$(ECO_RELEASES) $(LAYOUT_RELEASES)),)
 ifneq ($(OUTLINE),1_2)
@@ -34,6 +37,10 @@ else ifneq ($(filter $(RELEASE),$(FAST_RELEASES)),)
 STAGE_RELEASE := 1_5
 else
 STAGE_RELEASE := 1_4
+endif
+ifneq ($(filter $(RELEASE),1_7 1_7_1000),)
+PLACE_SCRIPT := flow/release_1_5/place.tcl
+CTS_SCRIPT := flow/release_1_7/cts.tcl
 endif
 else ifneq ($(RELEASE),$(OUTLINE))
 $(error RELEASE must be the outline's or one of: $(ECO_RELEASES) $(LAYOUT_RELEASES))
@@ -255,20 +262,18 @@ ci-bench: $(ECO_DESIGN)
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 # The test command. The benches run on release 1.2, on release 1.3's copy
-# and on both parts of release 1.6, whose copies take every patch of
-# releases 1.4 and 1.5 too. The flow places the 1.2 outline and the 900 MHz
-# part of release 1.6. The 1,000 MHz part's floorplan is over the
-# floorplan check's utilization band, a miss that the README lists, so
-# placing it here would fail every landing on that alone.
+# and on both parts of release 1.7, whose copies take every patch of
+# releases 1.4 to 1.6 too. The flow places the 1.2 outline and the
+# 1,000 MHz part of release 1.7.
 ci:
 	$(MAKE) --no-print-directory lint
 	$(MAKE) -C model all check
 	$(MAKE) --no-print-directory ci-bench
 	$(MAKE) --no-print-directory RELEASE=1_3 lint ci-bench
-	$(MAKE) --no-print-directory RELEASE=1_6 lint ci-bench
-	$(MAKE) --no-print-directory RELEASE=1_6_1000 lint ci-bench
+	$(MAKE) --no-print-directory RELEASE=1_7 lint ci-bench
+	$(MAKE) --no-print-directory RELEASE=1_7_1000 lint ci-bench
 	$(MAKE) --no-print-directory ci-place
-	$(MAKE) --no-print-directory RELEASE=1_6 ci-place
+	$(MAKE) --no-print-directory RELEASE=1_7_1000 ci-place
 
 # Synthesis, the flow through placement, equivalence of the placed netlist,
 # early sign-off and the floorplan check, each on the same placed design

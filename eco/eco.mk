@@ -5,17 +5,18 @@
 # patch that needs fuzz or an offset stops the build.
 ECO_DIR := $(BUILD)/eco
 ECO_PATCHES := eco/guard_rtl.patch eco/guard_tb.patch
-ifneq ($(filter $(PATCH_RELEASE),1_4 1_5 1_6 1_6_1000),)
+ifneq ($(filter $(PATCH_RELEASE),1_4 1_5 1_6 1_6_1000 1_7 1_7_1000),)
 ECO_PATCHES += eco/gate_rtl.patch
 endif
-# Release 1.6's status bridge and its tests follow the gates' patch and come
-# ahead of the speed grade's test patch, whose lines they leave in place
-ifneq ($(filter $(PATCH_RELEASE),1_6 1_6_1000),)
+# Release 1.6's status bridge and its tests, which release 1.7 lays out
+# again, follow the gates' patch and come ahead of the speed grade's test
+# patch, whose lines they leave in place
+ifneq ($(filter $(PATCH_RELEASE),1_6 1_6_1000 1_7 1_7_1000),)
 ECO_PATCHES += eco/status_rtl.patch eco/status_tb.patch
 endif
 # The speed grade's own patches follow
 RELEASE_1_5_PATCHES := eco/grade_tb.patch
-ifneq ($(filter $(PATCH_RELEASE),1_5 1_6_1000),)
+ifneq ($(filter $(PATCH_RELEASE),1_5 1_6_1000 1_7_1000),)
 ECO_PATCHES += $(RELEASE_1_5_PATCHES)
 endif
 ECO_SOURCES := design.json $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/runs.txt tests/cases/*))

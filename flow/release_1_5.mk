@@ -41,8 +41,11 @@ $(LAYOUT_DIR)/stitch.odb: $(SHARED_STAGE_DIR)/stitch.tcl $(LAYOUT_DIR)/place.odb
 	$(call stage_command,$(SHARED_STAGE_DIR)/stitch.tcl,stitch)
 	grep "^Scan:\|^Macro clock gate" $(LAYOUT_DIR)/stitch.log
 
-$(LAYOUT_DIR)/cts.odb: $(STAGE_DIR)/cts.tcl $(LAYOUT_DIR)/stitch.odb $(STAGE_COMMON) $(LAYOUT_HOOKS)
-	$(LAYOUT_ENV) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) -exit -no_init $(STAGE_DIR)/cts.tcl > $(LAYOUT_DIR)/cts.log 2>&1 \
+# A later release may give its own tree stage, which reads these settings
+CTS_SCRIPT ?= $(STAGE_DIR)/cts.tcl
+
+$(LAYOUT_DIR)/cts.odb: $(CTS_SCRIPT) $(LAYOUT_DIR)/stitch.odb $(STAGE_COMMON) $(LAYOUT_HOOKS)
+	$(LAYOUT_ENV) LAYOUT_HOOKS=$(LAYOUT_HOOKS) STAGE_SETTINGS=$(STAGE_DIR)/settings.tcl $(PNR) -exit -no_init $(CTS_SCRIPT) > $(LAYOUT_DIR)/cts.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/cts.log; exit 1; }
 
 $(LAYOUT_DIR)/groute.odb: $(STAGE_DIR)/groute.tcl scripts/path_classes.tcl $(LAYOUT_DIR)/cts.odb $(STAGE_COMMON)
