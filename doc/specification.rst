@@ -1475,6 +1475,35 @@ scan, stitch and finish stages unchanged.
 - The threshold-voltage stage after routing keeps 20 ps of setup at SS and
   5 ps of hold at FF and SS.
 
+Release 1.7: both parts laid out again
+--------------------------------------
+
+Release 1.7 has release 1.6's RTL and tests and lays out both parts again,
+the 900 MHz part on release 1.4's stages and the 1,000 MHz part on release
+1.5's. Both take release 1.5's lane placement and a tree stage of their
+own (``flow/release_1_7/``), which only the 1.7 builds read.
+
+- Ring ports. Every ring data and valid pin gets a ``BUFx4f`` of its own
+  beside it before the tree is built, and the buffer and the net between
+  pin and buffer are ``dont_touch``. The Liberty views give each ring input
+  a scalar setup and hold time, measured from an ideal edge, and each ring
+  output a delay into a load. In release 1.6's 900 MHz part, hold repair
+  put three hold cells between ``ring_in_valid`` and its buffer, and
+  ``ring_out_valid`` was driven by a single ``INVx1`` through about a
+  micron of wire, so the edge at the neighbour's pin took 43 ps at SS and
+  the hold cells behind it ran slower than in the view. Flat timing of two
+  abutted copies read the hop 21.9 ps slower than the views. With the
+  buffers the hold cells stand behind each input's buffer, and the
+  neighbour's pin sees a strong driver.
+- Synthesis of the 1,000 MHz part runs at a higher effort, which keeps the
+  better of two builds by the layout estimate. Release 1.6's RTL at
+  1.000 ns, at the default effort, drew 768 cells more than release 1.5's
+  and put the floorplan at 54.84%, above the band of 53.5% to 54.5%. The
+  higher effort gives 56,252 cells and 53.58%.
+- The 900 MHz part keeps release 1.4's power recovery, hold margin and
+  threshold-voltage stage, and holds each lane within 25 um of its spare
+  cluster as the 1,000 MHz part does.
+
 Timing budgets
 --------------
 

@@ -135,3 +135,37 @@ trellis_optimizer-1_6_1000,setup_slack_ns,0.025133
 trellis_optimizer-1_6_1000,synth_cells,59339
 trellis_optimizer-1_6_1000,timed_endpoints,37759
 trellis_optimizer-1_6_1000,wire_length_um,359232
+trellis_optimizer-1_7,bench_group_latency_cycles,49
+trellis_optimizer-1_7,bench_lane_block_cycles,18
+trellis_optimizer-1_7,bench_stream_end_ns,10657
+trellis_optimizer-1_7,bench_stream_start_ns,5799
+trellis_optimizer-1_7,cell_area_um2,8875.84
+trellis_optimizer-1_7,core_area_um2,24499.1
+trellis_optimizer-1_7,die_area_um2,25194.2
+trellis_optimizer-1_7,excepted_endpoints,22011
+trellis_optimizer-1_7,exceptions,12
+trellis_optimizer-1_7,hold_slack_ns,0.00915
+trellis_optimizer-1_7,max_delays_ns,11.666
+trellis_optimizer-1_7,period_ns,1.111
+trellis_optimizer-1_7,power_mw,23.2908
+trellis_optimizer-1_7,setup_slack_ns,0.026103
+trellis_optimizer-1_7,synth_cells,58400
+trellis_optimizer-1_7,timed_endpoints,37759
+trellis_optimizer-1_7,wire_length_um,353083
+trellis_optimizer-1_7_1000,bench_group_latency_cycles,49
+trellis_optimizer-1_7_1000,bench_lane_block_cycles,18
+trellis_optimizer-1_7_1000,bench_stream_end_ns,10006
+trellis_optimizer-1_7_1000,bench_stream_start_ns,5634
+trellis_optimizer-1_7_1000,cell_area_um2,8782.45
+trellis_optimizer-1_7_1000,core_area_um2,24499.1
+trellis_optimizer-1_7_1000,die_area_um2,25194.2
+trellis_optimizer-1_7_1000,excepted_endpoints,22011
+trellis_optimizer-1_7_1000,exceptions,12
+trellis_optimizer-1_7_1000,hold_slack_ns,0.010153
+trellis_optimizer-1_7_1000,max_delays_ns,11.5
+trellis_optimizer-1_7_1000,period_ns,1
+trellis_optimizer-1_7_1000,power_mw,24.485
+trellis_optimizer-1_7_1000,setup_slack_ns,0.025373
+trellis_optimizer-1_7_1000,synth_cells,56246
+trellis_optimizer-1_7_1000,timed_endpoints,37759
+trellis_optimizer-1_7_1000,wire_length_um,342923
