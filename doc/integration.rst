@@ -7,20 +7,46 @@ north edge and its own token packer stream on the south edge, and the four
 share one register ring that passes through them from west to east. The
 ports and formats are in the interface note, and the pin placement is in the
 specification, section Floorplan. This note describes the two parts of
-release 1.6 to integrate: the 1,000 MHz part (views in ``handoff/1_6_1000``)
-and the 900 MHz part (views in ``handoff/1_6``). They have the same
+release 1.7 to integrate: the 1,000 MHz part (views in ``handoff/1_7_1000``)
+and the 900 MHz part (views in ``handoff/1_7``). They have the same
 function, ports, pin order, LEF abstract and cycle behaviour, so each is a
-drop-in for the other, and either takes the place of release 1.3, 1.4 or
-1.5 in a chip without change. Each has its own Liberty views. Release 1.6
-is releases 1.5 and 1.4 with the status bridge mended, laid out again with
-their stages, and its figures name runs r39 and r40 and r41. Releases 1.5 and
-1.4 are described below as they were handed off, with the status fault of
-section Release 1.6. Figures that the parts share with releases 1.3 and 1.2
-(outline, pins, grid) name run r14, the whole sign-off of the 1.2 outline,
-which the release run r15 repeated. Release 1.3's change is described
-below for a chip that taped out release 1.2. Releases 1.3, 1.2, 1.1 and
-1.0 are kept so that they can be rebuilt, and their figures are in their
-own run records (r18 to r21, r14 to r17, r11 to r13, r09 and r10).
+drop-in for the other, and either takes the place of release 1.3, 1.4, 1.5
+or 1.6 in a chip without change. Each has its own Liberty views. Release
+1.7 is release 1.6 laid out again, and its figures name runs r44 to r46.
+Releases 1.6, 1.5 and 1.4 are described below as they were handed off,
+1.5 and 1.4 with the status fault of section Release 1.6. Figures that the
+parts share with releases 1.3 and 1.2 (outline, pins, grid) name run r14,
+the whole sign-off of the 1.2 outline, which the release run r15 repeated.
+Release 1.3's change is described below for a chip that taped out release
+1.2. Releases 1.3, 1.2, 1.1 and 1.0 are kept so that they can be rebuilt,
+and their figures are in their own run records (r18 to r21, r14 to r17,
+r11 to r13, r09 and r10).
+
+Release 1.7
+-----------
+
+For the chip, release 1.7 differs from release 1.6 in these ways:
+
+- Function, ports, pin order, abstract, results, cycle counts, status
+  replies and the command rules are release 1.6's. The Liberty views are
+  new and all masks differ.
+- Every ring data and valid pin has a buffer of its own beside it
+  (``BUFx4f``), so the neighbour's pin sees the same driver and load in
+  every instance. Flat timing of two abutted copies gives the ring hop
+  within 2.3 ps of the views in the 1,000 MHz part and within
+  3.0 ps in the 900 MHz part, at every corner. Release 1.6's 900 MHz
+  part read 21.9 ps there. The hop's hold slack from the views at FF is
+  75.4 ps (1,000 MHz) and 79.4 ps (900 MHz), so the ``ring_clk`` pins of
+  neighbouring instances must stay within 75.4 ps of each other where the
+  1,000 MHz part is used.
+- Each lane lies within 4.1 um (1,000 MHz) and 14.1 um (900 MHz) of
+  its spare cluster, so a metal-only change of any lane keeps short wires.
+- The 1,000 MHz part takes 24.49 mW on the sign-off workload at SS and
+  41.01 mW over the streaming window. The 900 MHz part takes 23.29 mW and
+  37.55 mW. Setup at SS is +25.4 ps and +26.1 ps, and hold at FF +10.2 ps
+  and +9.2 ps. Clock insertion on ``clk`` at SS is 250.1 ps and
+  243.4 ps, and skew 26.3 ps and 27.2 ps, the seven macro
+  clock pins included.
 
 Release 1.6
 -----------

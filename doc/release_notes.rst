@@ -1,6 +1,137 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 of ``trellis_optimizer`` lays out release 1.6's function again,
+in the same two parts: the 900 MHz part (``RELEASE=1_7``, signed off as
+``trellis_optimizer-1_7`` against the base limits) and the 1,000 MHz part
+(``RELEASE=1_7_1000``, ``trellis_optimizer-1_7_1000`` against the speed
+grade's limits). Each replaces release 1.6's part of the same clock with
+the same RTL, ports, pin order, abstract and cycle behaviour. Release 1.7
+is commit ``069e0fa``, signed off by runs r45 and r46 with the release bars
+from a clean checkout. Its development runs are r44.
+
+What changed against 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Release 1.6 missed three of the project's own checks, and release 1.7
+  meets them: the 1,000 MHz part's utilization at the floorplan (54.84%,
+  now 53.58%), the 900 MHz part's flat timing of the ring hop against the
+  views (21.9 ps at SS, now at most 3.0 ps at every corner) and its spare
+  clusters (lanes 1 and 2 at 50.3 and 52.7 um, now at most 14.1 um).
+- Synthesis of the 1,000 MHz part runs at high effort, which gives 56,246
+  cells where release 1.6 had 59,339.
+- Every ring data and valid pin has a buffer of its own beside it, and
+  hold cells stand behind the input buffers. Both parts take release 1.5's
+  lane placement, so each lane lies on its spare cluster.
+- RTL and tests: release 1.6's, unchanged. Layout: new runs, with the
+  stages named in the specification, section Release 1.7. The abstract and
+  pin order equal release 1.3's. The Liberty views are new and all masks
+  differ.
+
+Views handed off
+~~~~~~~~~~~~~~~~
+
+The views in handoff/1_7 (900 MHz) and handoff/1_7_1000 (1,000 MHz) are
+release 1.7's. ``make RELEASE=1_7 handoff`` and ``make RELEASE=1_7_1000
+handoff`` build the rest.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 1,000 MHz part
+     - 900 MHz part
+   * - core clock, setup at SS
+     - 1.000 ns, 30 ps uncertainty; 1.111 ns, 33.3 ps
+     - +25.4 ps
+     - +26.1 ps
+   * - hold, SS / TT / FF
+     - 8 ps uncertainty
+     - +27.0 / +16.9 / +10.2 ps
+     - +24.3 / +15.6 / +9.2 ps
+   * - power, workload at SS
+     - 28.0 mW
+     - 24.49 mW at 1.000 GHz
+     - 23.29 mW
+   * - power in the streaming window at SS
+     - none; below 42.13 mW for the 900 MHz part
+     - 41.01 mW at 1.000 GHz
+     - 37.55 mW
+   * - placed cells, cell area
+     - 65,500 and 8,950 um2 for the 900 MHz part
+     - 63,040, 8,782.5 um2
+     - 64,420, 8,875.8 um2
+   * - utilization at the floorplan (own check)
+     - 53.5% to 54.5%
+     - 53.58%
+     - 54.19%
+   * - abstract and pin order
+     - release 1.3's, byte for byte
+     - equal
+     - equal
+   * - clock insertion and skew at SS, macro pins included
+     - 350 ps, 80 ps
+     - clk 250.1 and 26.3 ps, ring_clk 212.9 and 10.9 ps
+     - clk 243.4 and 27.2 ps, ring_clk 204.5 and 14.2 ps
+   * - SLVT share
+     - 35%
+     - 9.3%
+     - 4.8%
+   * - crossing spread
+     - 500 ps; 555 ps
+     - 96.3 ps
+     - 91.7 ps
+   * - Liberty views against the block
+     - 10 ps
+     - 7.8 / 6.0 / 6.1 ps
+     - 6.4 / 7.5 / 8.8 ps
+   * - ring hop, flat against the views
+     - 10 ps
+     - 2.3 ps
+     - 3.0 ps
+   * - static IR drop
+     - 3% a rail
+     - 0.64% VDD, 0.45% VSS
+     - 0.62% VDD, 0.43% VSS
+   * - spare cells (own check)
+     - all free, each cluster within 25 um of its unit
+     - 36 flops, 128 gates, at most 4.1 um
+     - 36 flops, 128 gates, at most 14.1 um
+   * - standard-cell leakage
+     - 60% of release 1.3's for the 900 MHz part
+     - 0.646 mW
+     - 0.553 mW, 55.6%
+   * - lane rate, group latency
+     - 18 cycles, 53 cycles
+     - 18, 49 cycles
+     - 18, 49 cycles
+   * - coverage and mutants of the patched RTL
+     - 90%; 85% of 30, 70% of 20
+     - 100% lines, 99.6% branches; 90%, 85%
+     - the same
+
+Open or weak
+~~~~~~~~~~~~
+
+- The 1,000 MHz part's utilization at the floorplan, 53.58%, lies
+  0.08 points above the band's floor.
+- The 900 MHz part's Liberty views are within 8.8 ps of the block at FF,
+  against 10 ps (5.2 ps in release 1.6), on ``scan_out[6]``.
+- The 1,000 MHz part keeps release 1.5's hold margin of 10 ps and its
+  global route's setup aim of 10 ps.
+- The status steps, the guard's tests and the mutant draw keep release
+  1.6's weak points (tb/README.rst), and the macro figures rest on
+  typical-only views.
+- CI places the 1,000 MHz part through chain stitching and not the
+  900 MHz part (run r48).
+
 Release 1.6
 -----------
 
@@ -132,15 +263,14 @@ Open or weak
 ~~~~~~~~~~~~
 
 - Three of the project's own checks fail, while the sign-off command
-  passes both parts with the release bars (runs r40 and r41). The
+  passes both parts with the release bars (runs r40 and r41), so release
+  1.6 is not signed off by the project's rule. Release 1.7 meets them. The
   1,000 MHz part's utilization at the floorplan is 54.84%, over the band of
   53.5% to 54.5%, because synthesis at 1.000 ns drew 768 more cells than
   for release 1.5's RTL. In the 900 MHz part the flat timing of the ring
   hop reads up to 21.9 ps less setup slack than the views, and lanes 1 and
   2 lie 50.3 and 52.7 um from their spare clusters, because release 1.4's
   placement stage does not hold the lanes to them.
-- CI places the 900 MHz part and not the 1,000 MHz part, whose floorplan
-  check fails (run r43).
 - The 1,000 MHz part keeps release 1.5's stages, so its hold margin is
   still 10 ps against the gap of 3.3 ps measured in release 1.5, and its
   global route repairs setup toward a 10 ps aim.

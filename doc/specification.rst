@@ -1486,20 +1486,16 @@ own (``flow/release_1_7/``), which only the 1.7 builds read.
 - Ring ports. Every ring data and valid pin gets a ``BUFx4f`` of its own
   beside it before the tree is built, and the buffer and the net between
   pin and buffer are ``dont_touch``. The Liberty views give each ring input
-  a scalar setup and hold time, measured from an ideal edge, and each ring
-  output a delay into a load. In release 1.6's 900 MHz part, hold repair
-  put three hold cells between ``ring_in_valid`` and its buffer, and
-  ``ring_out_valid`` was driven by a single ``INVx1`` through about a
-  micron of wire, so the edge at the neighbour's pin took 43 ps at SS and
-  the hold cells behind it ran slower than in the view. Flat timing of two
-  abutted copies read the hop 21.9 ps slower than the views. With the
-  buffers the hold cells stand behind each input's buffer, and the
-  neighbour's pin sees a strong driver.
-- Synthesis of the 1,000 MHz part runs at a higher effort, which keeps the
-  better of two builds by the layout estimate. Release 1.6's RTL at
-  1.000 ns, at the default effort, drew 768 cells more than release 1.5's
-  and put the floorplan at 54.84%, above the band of 53.5% to 54.5%. The
-  higher effort gives 56,252 cells and 53.58%.
+  one setup and hold time, measured from an ideal edge, and each ring
+  output a delay into a load. A hold cell at an input pin, or a weak
+  driver at the neighbour's output pin, would make the chip's hop slower
+  than the views give. With the buffers the hold repair puts its cells
+  behind each input's buffer, and every output drives the neighbour's pin
+  strongly, whatever the logic behind it is sized to.
+- Synthesis of the 1,000 MHz part runs at a higher effort
+  (tools/README.rst). It gives 56,252 cells and a floorplan at 53.58%,
+  inside the band of 53.5% to 54.5%, where the default effort gives
+  54.84%.
 - The 900 MHz part keeps release 1.4's power recovery, hold margin and
   threshold-voltage stage, and holds each lane within 25 um of its spare
   cluster as the 1,000 MHz part does.
