@@ -75,7 +75,8 @@ settings alone move the count by half.
 - Every own check passed after each sign-off, and each self-test failed
   its broken input (runs r45 and r46). Release 1.7 is signed off, and
   signoff/pending holds only the 1.1 outline's aspect row.
-- The commits after `069e0fa` change only documents and run records.
+- The commits after `069e0fa` change only documents, run records and
+  tools/README.rst.
 - From `0f735e2`, releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 rebuilt
   to their release runs' views (run r47).
 - Release 1.6 (commit `ed281c6`, runs r40 and r41) stays as it was handed
