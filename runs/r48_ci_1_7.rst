@@ -3,7 +3,10 @@ CI on release 1.7
 
 ``bash .ci/run`` ran in a fresh clone of the release commit ``069e0fa``
 with an empty HOME, beside the release run r45 and the rebuilds of run
-r47, so the time is longer than on a quiet machine (r36 took 15 min 52 s).
+r47, and again at ``e6504af``, whose commits after the release commit
+change only documents and records, with no other run on the machine.
+Both are over the 20 minutes that CI aims at (r36 took 15 min 52 s, with
+fewer benches).
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +19,10 @@ r47, so the time is longer than on a quiet machine (r36 took 15 min 52 s).
      - the 1.2 outline, release 1.7's 1,000 MHz part
      - passed, exit 0
      - 1,720 s (28 min 40 s)
+   * - ``e6504af``
+     - the same
+     - passed, exit 0
+     - 1,574 s (26 min 14 s)
 
 The benches of release 1.2, release 1.3's copy and both parts of release
 1.7 passed (lock, design, bench, coverage and mutants). The 1.2 outline and

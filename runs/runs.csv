@@ -44,6 +44,6 @@ r42_releases_at_1_6,2026-12-27,ed281c6,hand-off views,,,,,,,,releases 1.5 1.4 1.
 r43_ci_1_6,2026-12-27,7662ce6,placement,,,,,,,,CI at ed281c6 failed on the 1000 MHz part's floorplan utilization; CI placing the 900 MHz part passed at 7662ce6 in 27 min 34 s beside other runs
 r44_layouts_1_7,2026-12-27,0f735e2,sign-off,0.025,0.000,0.010,0,0,8782,63040,release 1.7 development: 1000 MHz part synthesized at high effort and both parts laid out again with the lane placement and the ring ports buffered; 1000 MHz SIGNOFF PASS setup +25.4 ps hold FF +10.2 ps 24.49 mW floorplan 53.58%; 900 MHz SIGNOFF PASS setup +26.1 ps hold FF +9.2 ps 23.29 mW 8875.8 um2 64420 cells flat ring hop within 3.0 ps and spares within 14.1 um; every own check passes (figures of the 1000 MHz part in the columns)
 r47_releases_at_1_7,2026-12-27,0f735e2,hand-off views,,,,,,,,releases 1.6 (both parts) 1.5 1.4 1.3 1.2 1.1 and 1.0 rebuilt from release 1.7's code; every view equal to r39's r29's r23's r19's r15's r12's and r10's; sign-off not run
-r48_ci_1_7,2026-12-27,069e0fa,placement,,,,,,,,CI at the release commit placing the 1.2 outline and the 1000 MHz part of release 1.7 passed in 28 min 40 s beside other runs; floorplan 53.58%
+r48_ci_1_7,2026-12-27,069e0fa,placement,,,,,,,,CI at the release commit placing the 1.2 outline and the 1000 MHz part of release 1.7 passed in 28 min 40 s beside other runs and at e6504af in 26 min 14 s alone; floorplan 53.58%
 r45_release_1_7,2026-12-27,069e0fa,release sign-off,0.025,0.000,0.010,0,0,8782,63040,release 1.7 1000 MHz part from a clean checkout with the release bars: SIGNOFF PASS 30 passed; views equal to r44's; every own check passes with r44's figures; floorplan 53.58%; window power 41.01 mW
 r46_release_1_7,2026-12-27,069e0fa,release sign-off,0.026,0.000,0.009,0,0,8876,64420,release 1.7 900 MHz part from a clean checkout with the release bars: SIGNOFF PASS 30 passed; views equal to r44's; every own check passes with r44's figures; flat ring hop within 3.0 ps of the views and spares within 14.1 um; leakage 0.553 mW and window 37.55 mW pass the recovery check

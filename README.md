@@ -234,7 +234,7 @@ OpenROAD-flow-scripts.
 
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`.
 From a fresh clone with an empty HOME it took 15 min 52 s on a quiet
-machine in run r36, and 28 min 40 s at release 1.7's commit beside other
-runs (run r48). It places the 1.2 outline and the 1,000 MHz part of
+machine in run r36, and 26 min 14 s with nothing else running at commit
+`e6504af` (run r48), over the 20 minutes that it aims at. It places the 1.2 outline and the 1,000 MHz part of
 release 1.7 through chain stitching, so the tree stage and what follows,
 and the 900 MHz part's flow, are seen only in `make signoff`.
